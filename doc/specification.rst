@@ -1,0 +1,638 @@
+Balaton-CSU specification
+=========================
+
+Balaton-CSU splits merged pixel clusters for the vertex-detector track
+trigger. A cluster that two tracks have merged arrives as a header and a pixel
+map of up to 8 x 16 pixels. The unit fits one and two hit templates to the row
+and column charge profiles of the map, keeps the best fit on each axis, pairs
+the hits and sends their positions and amplitudes to the track fitter. A
+cluster whose best fit leaves too large a residual is passed through with its
+map. The ASIC holds four units, one per detector quadrant.
+
+The unit is eight identical splitting engines (``csu_engine``, hardened
+partitions ``u_engine0`` to ``u_engine7``) and top logic that distributes
+clusters and merges records. It is built in ASAP7 and runs at 1.06 GHz
+(943 ps) at the SS corner (0.63 V, 100 C). The ports, packet and record
+formats and the order rules are in the interface note. This document gives
+the architecture, the arithmetic, the search schedule and the physical plan.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``csu_ingress``
+     - Input registers, a beat FIFO behind the registered ``in_ready``, header
+       decode and framing checks, tag counter, beat to word conversion
+   * - ``csu_distributor``
+     - Credit counter per engine, round-robin choice, word bus to the engines
+   * - ``csu_config_decoder``
+     - Configuration packets to broadcast writes
+   * - ``csu_merger``
+     - Skid buffer per engine, round-robin arbitration per record, output
+       FIFO and the two-entry output buffer behind ``out_*``
+   * - ``csu_reset_ctrl``
+     - ``rst_n`` synchronizer and the registered reset fan-out
+
+We convert every beat to 64-bit words for a word bus shared by all engines. A
+header beat gives one header word and a map or configuration beat two words.
+The bus carries one word per cycle, with a valid per engine (``dist_valid``),
+start and end markers (``dist_sop``, ``dist_eop``) and the configuration
+strobe (``cfg_valid``, ``cfg_sel``, ``cfg_addr``).
+
+Header word on the word bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:48
+     - tag
+   * - 47:38
+     - module
+   * - 37:29
+     - origin_row
+   * - 28:19
+     - origin_col
+   * - 18:17
+     - angle class x, ``angle_x[7:6]``
+   * - 16:15
+     - angle class y, ``angle_y[7:6]``
+   * - 14:12
+     - rows - 1
+   * - 11:8
+     - cols - 1
+   * - 7
+     - malformed
+   * - 6:0
+     - reserved, 0
+
+Map words follow, two per row, columns 0 to 7 first. ``dist_eop`` marks the
+last word of a job.
+
+Distribution and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each engine owns 16 map-buffer slots, and the distributor holds a credit count
+per engine, 16 after reset. A job (a cluster or an error job) goes to the first
+engine with a credit, searching from the engine after the one that took the
+previous job, starting at engine 0 after reset. Sending the header word takes
+a credit; the engine returns it with a one-cycle ``dist_credit`` pulse when the
+job's record has left the engine.
+
+Framing errors are found by the ingress while the packet streams through, so a
+malformed packet is also sent to an engine as a job, and the engine answers it
+with a header-only error record. The rules are:
+
+- a header error (unknown type, bad size, bad target, count 0, null without
+  ``in_last``) gives a job of one header word with the malformed bit set and
+  ``dist_sop`` and ``dist_eop`` both high;
+- an early ``in_last`` on a cluster ends the job at that beat, so the engine
+  sees fewer than 2 * rows map words;
+- a late ``in_last`` on a cluster ends the job with one extra word (zero data,
+  ``dist_eop`` high) right after map word 2 * rows, and the ingress then drops
+  beats up to ``in_last``;
+- an early or late ``in_last`` on a configuration packet ends the broadcast
+  writes, issues a clear of the configured flag (``cfg_sel`` = 3) and then
+  sends a one-word error job.
+
+The engine treats a job as malformed when the malformed bit is set or when
+``dist_eop`` is not on map word 2 * rows. Every job sent gets the next tag.
+
+Configuration
+~~~~~~~~~~~~~
+
+A configuration packet is held in the ingress until all engines hold 16
+credits, so that configuration lands between clusters. The decoder then turns
+each data word into one write per cycle: ``cfg_valid``, ``cfg_sel``
+(0 template store, 1 norm table, 2 engine registers, 3 clear the configured
+flag), ``cfg_addr`` and the data on ``dist_data``. Words whose address lies
+past the target are not written.
+
+Records
+~~~~~~~
+
+Each engine sends its records on ``res_valid``, ``res_last`` and ``res_data``
+under ``res_ready``. Both sides register the handshake, so ready takes one
+cycle each way and an engine may send up to two words after ready falls. The
+merger's skid buffers hold three words per engine for that reason. The merger
+picks the next engine in round-robin order that has a word waiting, and stays
+with it up to ``res_last``, so records are never interleaved. Its output FIFO
+feeds the two-entry output buffer that drives ``out_*``.
+
+Engine
+------
+
+The engine is a three-stage pipeline over clusters: while cluster k is
+searched, cluster k + 1 is projected and the record of cluster k - 1 is
+built and sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``csu_ingest``
+     - Writes map words into a free slot of ``u_map``, keeps a 16-entry job
+       queue, returns credits
+   * - ``csu_projection``
+     - Reads a slot back and forms both profiles and their energies into the
+       idle half of a double buffer
+   * - ``csu_template_addr``
+     - Angle and size to bins, template and norm addresses
+   * - ``csu_correlator``
+     - ``LANES`` lanes, two products each per cycle, adder trees into d1 and d2
+   * - ``csu_solver``
+     - Cross term, numerator, determinant, amplitude numerators, normalization
+   * - ``csu_tracker``
+     - Search schedule, look-ahead cross-products, one-cycle compare and best
+       per axis
+   * - ``csu_result``
+     - Residual cut, hit pairing, amplitudes by a shared sequential divider,
+       record building and map read-back
+   * - ``csu_engine_regs``
+     - Thresholds, control word and the configured flag
+
+Engine ports
+~~~~~~~~~~~~
+
+Every engine port is registered at the engine boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - Clock
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - Synchronous reset from the top's fan-out, active low
+   * - ``dist_valid``
+     - in
+     - 1
+     - west
+     - A job word for this engine is on ``dist_data``
+   * - ``dist_sop``, ``dist_eop``
+     - in
+     - 1
+     - west
+     - First and last word of a job
+   * - ``dist_data``
+     - in
+     - 64
+     - west
+     - Word bus, shared by jobs and configuration data
+   * - ``dist_credit``
+     - out
+     - 1
+     - west
+     - One-cycle pulse: a slot has been freed
+   * - ``cfg_valid``
+     - in
+     - 1
+     - west
+     - A configuration write is on the word bus
+   * - ``cfg_sel``
+     - in
+     - 2
+     - west
+     - 0 template store, 1 norm table, 2 engine registers, 3 clear the
+       configured flag
+   * - ``cfg_addr``
+     - in
+     - 8
+     - west
+     - Word address in the target
+   * - ``res_valid``, ``res_last``
+     - out
+     - 1
+     - east
+     - A record word, the last of its record
+   * - ``res_data``
+     - out
+     - 64
+     - east
+     - Record word
+   * - ``res_ready``
+     - in
+     - 1
+     - east
+     - The merger can take words. The engine stops sending within two
+       cycles of its fall
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 2
+     - west
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 2
+     - east
+     - Chain outputs
+
+``res_ready`` is registered inside the engine, and ``res_valid`` leaves a
+register, so a word sent in the cycle that ``res_ready`` falls at the pin and
+one more can still arrive at the merger. The engine sends a word in a cycle
+only when its registered copy of ``res_ready`` is high.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Content
+     - Address
+   * - ``u_tmpl_a``, ``u_tmpl_b``
+     - ``fakeram_256x64``
+     - Identical template stores, 128 profiles of 16 samples, two words each
+     - {axis, bin, shift, half}
+   * - ``u_norm``
+     - ``fakeram7_128x64``
+     - Squared norm N of each profile (20 bits, exact) and reserved fields
+     - {axis, bin, shift}
+   * - ``u_map``
+     - ``fakeram_256x64``
+     - 16 slots of 16 words, one map each
+     - {slot, row, half}
+
+The search reads half 0 of a template from ``u_tmpl_a`` and half 1 from
+``u_tmpl_b`` in the same cycle, with its norm from ``u_norm``, so a whole
+template arrives in one cycle. Each macro sits behind a wrapper
+(``csu_sram_256x64``, ``csu_sram_128x64``). Configuration writes reach the
+template and norm macros only while the engine holds no cluster, so they never
+meet a search read. The map buffer serves at most 48 accesses per cluster
+(16 ingest writes, 16 projection reads and up to 16 read-back reads), and
+ingest writes win, because the word bus has no back-pressure.
+
+Profiles
+~~~~~~~~
+
+For a cluster of R rows and L columns with charges q[r][c] (columns at or
+beyond L count as 0):
+
+- column profile P_x[c] = sum over r of q[r][c], 16 samples of 11 bits;
+- row profile P_y[r] = sum over c of q[r][c], 8 samples of 12 bits;
+- energies E_x = sum of P_x[c]^2 and E_y = sum of P_y[r]^2, 27 bits each.
+
+A cluster with E_x = 0 is not searched and gets status zero charge. A cluster
+that arrives while the configured flag is clear gets status unconfigured and
+is not searched; the flag is sampled when its header word arrives.
+
+Bins
+~~~~
+
+Each axis has 16 bins, an angle class and a size class:
+
+- column axis: bin = {``angle_x[7:6]``, (L - 1) >> 2};
+- row axis: bin = {``angle_y[7:6]``, (R - 1) >> 1}.
+
+Engine arithmetic
+-----------------
+
+Every quantity below is an exact integer until it is normalized. The axis
+length is n (L on the column axis, R on the row axis) and P[i] is the axis's
+profile, 0 for i >= n.
+
+Hit positions
+~~~~~~~~~~~~~
+
+A hit position p is counted in quarter pixels from the centre of pixel 0, and
+is split as p = 4k + s with pixel k and sub-pixel shift s (0 to 3). A position
+is in range when 0 <= p <= 4n - 1. T_s[j] (j = 0 to 15) is the axis's template
+of the cluster's bin at shift s, and T_s[j] = 0 outside 0 to 15. The template
+is anchored at sample 8, so sample j lies under profile sample k + j - 8.
+
+Correlation
+~~~~~~~~~~~
+
+d(p) = sum over i = 0 to 15 of P[i] * T_s[i - k + 8], 24 bits.
+
+Cross term
+~~~~~~~~~~
+
+For two hits p1 = 4k1 + s1 and p2 = 4k2 + s2,
+C = sum over j = 0 to 15 of T_s1[j] * T_s2[j + k1 - k2], 20 bits. C counts the
+whole overlap of the two templates, inside and outside the cluster, just as N
+counts the whole template.
+
+Two-hit hypothesis
+~~~~~~~~~~~~~~~~~~
+
+With d1 = d(p1), d2 = d(p2), N1 and N2 the norms of the two templates read from
+``u_norm``:
+
+- num = N2 * d1^2 + N1 * d2^2 - 2 * C * d1 * d2 (70 bits, never negative),
+- det = N1 * N2 - C^2 (40 bits, never negative),
+- a1 = N2 * d1 - C * d2 and a2 = N1 * d2 - C * d1 (signed, 45 bits).
+
+The fit explains num / det of the profile energy, and the amplitudes are
+a1 / det and a2 / det. The hypothesis is valid when det > 0, a1 > 0 and
+a2 > 0. Two hits with one negative amplitude describe no pair of tracks, and
+rejecting them keeps noise from splitting a single hit.
+
+One-hit hypothesis
+~~~~~~~~~~~~~~~~~~
+
+With d = d(p) and N the template's norm:
+
+- num = d^2 + M * N, det = N, a1 = d, a2 = 0.
+
+It is valid when N > 0. M is the margin from the control word. A two-hit fit
+always explains at least as much energy as a one-hit fit at either of its
+hits, so without M any noise would split every cluster. Adding M to the
+one-hit score makes a two-hit fit win only when it explains more than M
+(in units of profile charge squared) beyond the best one-hit fit.
+
+Normalization
+~~~~~~~~~~~~~
+
+num, det, a1 and a2 are each normalized to a 16-bit mantissa and an exponent
+by truncation: a value v below 2^16 keeps m = v and e = 0; otherwise
+e = bitlength(v) - 16 and m = v >> e. Only valid hypotheses are ranked, so a1
+and a2 are positive where they are used.
+
+Compare
+~~~~~~~
+
+Hypothesis h beats hypothesis b when h is valid and either b is not valid or
+
+  m_num(h) * m_det(b) * 2^(e_num(h) + e_det(b)) >
+  m_num(b) * m_det(h) * 2^(e_num(b) + e_det(h)),
+
+compared exactly. The compare is strict, so the earlier hypothesis wins a
+tie, and an invalid hypothesis never wins.
+
+Search
+------
+
+Each axis is searched on its own, with its own best hypothesis, which starts
+empty (not valid). Hypotheses are ranked in the order below, and each one
+replaces the best of its axis when it beats it.
+
+1. Coarse grid. The grid holds the even pixels 0, 2, 4 and so on below n, and
+   the last pixel n - 1 when n is even.
+2. Coarse one-hit: a one-hit hypothesis at 4g for each grid position g, in
+   increasing order. Shift 0 throughout the coarse steps.
+3. Coarse two-hit: every pair (4g, 4h) of even grid positions with g < h, in
+   increasing order of g and then h, hit 1 at g. When n is even and at least
+   2, then the pair (4(n - 2), 4(n - 1)). The last pixel pairs only with its
+   neighbour: this keeps the step at 29 pairs for 16 columns and still lets
+   two hits reach the last two pixels.
+4. The mode of the axis is the kind of its best after the coarse steps.
+5. Two-hit mode, with best (p1, p2): fine hit 1 ranks (q, p2) for
+   q = p1 - 4 to p1 + 4, q not p1, in increasing order. Then, with p1' the
+   hit 1 of the best after that step, fine hit 2 ranks (p1', q) for
+   q = p2 - 4 to p2 + 4, q not p2.
+6. One-hit mode, with best p: fine one-hit ranks q = p - 4 to p + 4, q not p.
+7. A fine hypothesis whose positions are out of range, or whose two hits lie
+   less than one pixel (4 quarter pixels) apart, is invalid.
+8. An axis whose best is still empty after the coarse steps skips the fine
+   steps.
+
+Hit 1 stays below hit 2 on each axis by at least one pixel. The result of an
+axis is its best: the kind, one or two positions, and the normalized num,
+det, a1 and a2.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A two-hit column hypothesis takes 16 / ``LANES`` correlator cycles, a two-hit
+row hypothesis 8 / ``LANES``. A one-hit hypothesis uses both product banks of
+the lanes for its single template, so it takes 8 / ``LANES`` cycles on the
+column axis and one cycle on the row axis at 8 lanes. The fine steps depend on
+the result of the step before, so the schedule interleaves the axes: the
+column axis issues while the row axis waits for its loop, and the other way
+round. The worst cluster (16 columns, 8 rows, both axes in two-hit mode) at
+8 lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Hypotheses
+     - Cycles at 8 lanes
+   * - coarse one-hit, x and y
+     - 9 + 5
+     - 14
+   * - coarse two-hit, x
+     - 29
+     - 58
+   * - coarse two-hit, y
+     - 7
+     - 7
+   * - fine hit 1, x and y
+     - 16
+     - 24
+   * - fine hit 2, x and y
+     - 16
+     - 24
+   * - loop waits not hidden by the other axis
+     -
+     - about 20
+   * - last update and residual decision
+     -
+     - 6
+   * - search stage
+     -
+     - about 153 of 160
+
+The search stage runs from the first hypothesis issued to the residual
+decision, and its length is reported in the record header (cycles). It must
+stay within 160 * 8 / ``LANES`` cycles for every cluster. Projection and
+record output overlap the neighbouring clusters and are not counted.
+
+Loop latency
+~~~~~~~~~~~~
+
+The fine window depends on the coarse result, so the loop from a template
+address to the best update that the next dependent address reads is at most
+16 cycles. The first cut at 8 lanes is address register (1), SRAM read (1),
+template register and alignment (1), lane multiply (2), adder tree and
+accumulate (2), solver (4), look-ahead cross-products (2), compare and select
+(1), best update and next address (1), 15 in all. At 4 lanes the accumulate
+takes two more cycles, so the other stages must fit in 12.
+
+The compare must finish in one cycle (requirement 10), and two 16-bit
+products, their alignment and a compare do not fit in 943 ps. The tracker
+therefore forms the cross-products of each hypothesis against the best as it
+stood three hypotheses earlier and against every same-axis hypothesis still
+ahead of it in the look-ahead stages, and compares them there. The one-cycle
+stage only selects the result that belongs to the best actually held, and
+updates the best. Assertions in ``csu_tracker`` check both the 16-cycle loop and
+the one-cycle compare in every simulation.
+
+Residual cut and record
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For each axis, with T the threshold of its axis and bin, V = E - T for a two-hit
+best and V = E - T + M for a one-hit best (num carries M there). The axis
+passes when V <= 0 or when
+
+  m(V) * m_det * 2^(e(V) + e_det) <= m_num * 2^(e_num),
+
+with V normalized as above. The cluster is flagged when either axis fails or
+has an empty best. A flagged cluster's record carries its map read back from
+``u_map``.
+
+Otherwise the record holds the hits. With x1 < x2 the column positions and
+y1 < y2 the row positions of the two-hit axes:
+
+- neither axis split: one hit (x1, y1), amplitude of the column axis;
+- only the column axis split: hits (x1, y1) and (x2, y1), column amplitudes;
+- only the row axis split: hits (x1, y1) and (x1, y2), row amplitudes;
+- both split: the profiles cannot tell which x belongs to which y, so the
+  engine reads the four pixels nearest the candidate hits from ``u_map``. The
+  nearest pixel of position p is min((p + 2) >> 2, n - 1). With q(y, x) the
+  charge of the pixel nearest (x, y), the straight pairing (x1, y1), (x2, y2)
+  is kept unless q(y2, x1) + q(y1, x2) > q(y1, x1) + q(y2, x2), in which case
+  the hits are (x1, y2) and (x2, y1). Amplitudes are the column axis's, a1 with
+  x1 and a2 with x2.
+
+An amplitude a / det is sent as min(65535, floor(m_a * 2^(e_a + 8) /
+(m_det * 2^e_det))), unsigned 8.8, from the normalized values. The record
+header and hit words are as in the interface note, with x = 4 * origin_col +
+p_x and y = 4 * origin_row + p_y.
+
+Engine registers and configured flag
+------------------------------------
+
+``csu_engine_regs`` holds 32 thresholds of 28 bits, the 16-bit margin and the
+configured flag. Their clock gate opens only on a write to them, and reset is
+ORed into its enable so that reset clears them. The flag is set by the write to
+the control word, and cleared by reset and by ``cfg_sel`` = 3. A cluster is
+marked unconfigured from the flag alone, so template and norm contents of
+unknown value never reach the search control or the record length.
+
+Clock, reset and test
+---------------------
+
+There is one clock, ``clk``. Every engine builds its own tree from its clock
+pin on the south edge. The top trunk runs from the ``clk`` pin to the middle of
+the row channel and branches at equal length to the eight engine clock pins.
+Top registers are balanced to the engines' insertion delay, taken from their
+timing views.
+
+Clock gates (``csu_clock_gate``, an ICGx1 cell whose test enable is
+``scan_en``) stop the correlator, solver and tracker between clusters, the
+projection unit while idle, and the engine registers between writes. The
+engine's reset is ORed into every functional enable.
+
+``rst_n`` passes the two-flop ``csu_sync`` in ``csu_reset_ctrl`` and a registered
+fan-out: one register stage at the top and one at each engine's boundary. The
+minimum reset of 8 cycles covers the synchronizer (2), the fan-out (2), the
+clock gate's latch (1) and one clearing cycle, with 2 cycles of margin. The
+ingress takes no beat until the engines have left reset, and then drops beats
+up to the first ``in_last``.
+
+Scan chains are inserted after the floorplan and stitched by location after a
+first placement: two per engine and two in the top logic, ``scan_in[17:0]`` to
+``scan_out[17:0]``. Scan ports are not registered. ``scan_en`` is buffered as a
+tree, case-analysed to 0 in ``func`` and timed in ``shift``. No chain ends on the
+first stage of a synchronizer.
+
+Configuration is reloaded after every reset and every scan test.
+
+Modes and constraints
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Use
+   * - ``func``
+     - 943 ps
+     - Functional, ``scan_en`` = 0
+   * - ``shift``
+     - 10 ns
+     - Scan shift, ``scan_en`` = 1
+
+Both modes are timed at SS, TT and FF. Setup uncertainty is 28 ps, hold
+uncertainty 8 ps, with 5% OCV derates on cells and nets and 10% on the SRAMs,
+whose views are typical only. Timing figures through the SRAMs are therefore
+estimates. Port budgets in ``func``:
+
+- ``in_*``: 380 ps outside the unit (input delay on ``in_valid``, ``in_last``,
+  ``in_data``, output delay on ``in_ready``);
+- ``out_*``: 470 ps outside (output delay on ``out_valid``, ``out_last``,
+  ``out_data``, input delay on ``out_ready``);
+- minimum delays 0, inputs driven by ``BUFx4_ASAP7_75t_R``, 5 fF on ``in_ready``
+  and 10 fF on the ``out_*`` outputs.
+
+Each engine port is registered at its boundary, with 60% of the period outside
+the engine and 40% inside in the engine's own constraints.
+
+Floorplan
+---------
+
+The die is a rectangle: a 4 x 2 array of engines with the ingress in a column
+on the west edge and the egress in a column on the east edge. The north row
+holds ``u_engine0`` to ``u_engine3`` in R0 and the south row ``u_engine4`` to
+``u_engine7`` in MX, so every engine's macro band and clock pin face the 10 um
+row channel. The row channel holds the clock trunk's buffers, bus repeaters
+and tap cells. Vertical channels are 10 um wide and hold no cells. The word bus
+and the record buses run over the engines on M6 and M7, which the engines
+leave free.
+
+In an engine (R0), ``u_tmpl_a`` sits at the south-west corner, mirrored so that
+its pins face east, and ``u_tmpl_b`` at the south-east corner facing west, with
+the correlator in the band between their pin edges. ``u_norm`` sits above
+``u_tmpl_b`` facing west toward the solver and the compare logic, and ``u_map`` on
+the north edge in the west half, facing west toward ingest and projection.
+The ``dist_`` and ``cfg_`` pins, ``rst_n``, ``scan_en`` and ``scan_in`` are on the west
+edge above ``u_tmpl_a``, the ``res_`` pins and ``scan_out`` on the east edge above
+``u_norm``, and ``clk`` on the south edge at the middle.
+
+Utilization is standard-cell area (synthesized, with scan, before the tree
+and repair) over core area less macro area. Engines and the top columns start
+at 56%. Engine signals use M1 to M5, top signals up to M7, and power M8 and M9.
+
+Power
+-----
+
+The engine grid has M1 and M2 followpins and M5 straps that also cross the
+SRAMs' M4 supply pins; the engine's supply pins are on M5. The top grid is an
+M8 and M9 mesh with via stacks down to the engines' M5 straps and to the top
+columns. Static IR drop is limited to 2.5% per rail, shared as 1.75% in the
+top grid (bumps to engine pins) and 0.75% in the engine (pins to cells). The
+top is fed at bumps on M9, modelled as 16 um pads on a 40 um grid per rail
+with VDD and VSS offset by 20 um; this pad model is an assumption. For IR
+analysis each 256x64 SRAM draws 4 mW and each 128x64 2 mW, both estimates.
+
+Vt mix
+------
+
+LVT is the base for logic, flops and clock buffers. SLVT is used only where
+timing needs it, and stays at or under 32% of cells at each level.
+
+Change after closure
+--------------------
+
+The saturation flag will take bit 16 of the control word and the second
+threshold a reserved field of the norm words, which configuration already
+writes, so the change adds no table of flops. It touches ``csu_projection``
+(full-scale pixels leave both profiles), one control bit in ``csu_engine_regs``
+and the residual cut in ``csu_result`` beside ``u_norm``.

@@ -1,0 +1,53 @@
+kind = "block"
+kit = "asap7"
+
+# Estimate 13,000 cells of top logic; the ceiling is twice that.
+cells = 26000
+
+[limits]
+# 2.5% per rail shared between levels: 1.75% in the top grid, 0.75% inside each partition.
+ir_drop_pct = 1.75
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# Candidate interface from the adjacent cluster builder, west edge.
+[[timing.port]]
+name = ["in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Hit interface to the track fitter across the die, east edge.
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[routing]
+top_layer = "M7"
+
+# One merged cluster every 20 cycles at 8 lanes, scaling by 8 over the lane count.
+[[goal]]
+figure = "cluster_interval_lane_product"
+value = "bench_cluster_interval * bench_lanes"
+max = 160
+
+[[goal]]
+figure = "engine_cycles_lane_product"
+value = "bench_engine_cycles * bench_lanes"
+max = 1280

@@ -1,0 +1,34 @@
+kind = "block"
+kit = "asap7"
+
+# Estimate 26,000 cells; the ceiling is twice that.
+cells = 52000
+
+[limits]
+# 2.5% per rail shared between levels: 0.75% inside the partition, 1.75% in the top grid.
+ir_drop_pct = 0.75
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[routing]
+top_layer = "M5"
+
+[power]
+# Full-rate SRAM power for IR analysis, estimates.
+macro_mw = { fakeram_256x64 = 4.0, fakeram7_128x64 = 2.0 }
+
+# 160 cycles per cluster at 8 lanes, scaling by 8 over the lane count.
+[[goal]]
+figure = "engine_cycles_lane_product"
+value = "bench_engine_cycles * bench_lanes"
+max = 1280
