@@ -1,0 +1,209 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Each
+finding below was shown by a failing case. The table gives the fix that the
+specification now carries and the test or run that covers it. Nothing was run
+for the review itself; the last column names where the case is exercised now.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A norm table indexed by lag alone with 16-bit values gets C = 0 for a
+       flat 10-sample template with hits 6 px apart (true value 4), so the
+       residual goes negative and both amplitudes read 1.4 instead of 1.0. A
+       template of two 255 samples overflows N and turns det negative. One N
+       per bin makes quarter-pixel positions tie.
+     - serious
+     - One exact 20-bit norm per template profile in ``u_norm``. C is formed
+       from the two held templates at the hits' lag.
+     - Bench run review_fit (hits 6 px apart with a wide template, one wide
+       hit, full-scale template, a hit at 1.5 px with a one-pixel template),
+       compared with the reference model
+   * - R2
+     - A coarse pair whose fine steps meet gives det = num = 0, a tie that
+       freezes the tracker. A 1 x 12 cluster has no row pair and a 1 x 1 map
+       no hypothesis at all.
+     - serious
+     - Hits at least one pixel apart, det <= 0 never wins, strict compare,
+       each axis starts with one-hit hypotheses, the grid includes the last
+       pixel, zero-charge clusters are answered without a search.
+     - Bench run small (1 x 1, 1 x 12 with hits at columns 2 and 8, 2 x 2,
+       all-zero map, hits 1 px apart)
+   * - R3
+     - Without a packet end marker, a reset in mid-cluster makes the next row
+       read as a header, which can write pixels into every template store, and
+       framing never returns. An unknown type or more than 8 rows overruns a
+       map slot.
+     - serious
+     - ``in_last``, malformed packets dropped to ``in_last`` with an error record,
+       resynchronization after reset, record length in the header,
+       configuration addresses past a target dropped.
+     - Bench runs errors and reset_mid
+   * - R4
+     - Registered scan ports delay the shift enable by one or two edges per
+       level, so every capture lands a shift late.
+     - serious
+     - Scan ports are not registered. ``scan_en`` is a buffered tree, set to 0
+       by case analysis in ``func`` and timed in ``shift``.
+     - Scan shift simulation through all 18 chains with a capture cycle, on
+       the final netlists (not built yet)
+   * - R5
+     - Registers behind clock gates miss the synchronous reset, so the control
+       word keeps its power-up value and gated state stays unknown in
+       four-state simulation.
+     - serious
+     - Reset is ORed into every functional gate enable. The minimum reset
+       length counts the gate's latch.
+     - Bench run reset_min; four-state reset simulation (not built yet)
+   * - R6
+     - Clusters before configuration let SRAM contents of unknown value reach
+       num, det and the compare, so record length and the merger lock go
+       unknown. A reset during a template load leaves a half-written store.
+     - serious
+     - Configured flag, cleared by reset, set by the control-word write.
+       Unconfigured clusters are answered from control state alone.
+     - Bench runs unconfigured and reset_mid (reset in mid-configuration, then
+       clusters, then reload); four-state simulation (not built yet)
+   * - R7
+     - About 400 um of unbuffered trunk to each engine clock pin gives 90 to
+       330 ps of slew against 60 ps.
+     - serious
+     - The row channel holds the trunk's buffers, bus repeaters and taps.
+     - Top clock tree run with slew at every engine clock pin (not built yet)
+   * - R8
+     - Two mantissa multiplies, a compare and the select do not fit one cycle
+       at SS, and quarter-pixel ranking needs about 16-bit mantissas.
+     - serious
+     - Look-ahead cross-products against the best three hypotheses earlier and
+       against every hypothesis in flight. 16-bit mantissas.
+     - Assertions in ``csu_tracker`` (16-cycle loop, one-cycle compare) in every
+       bench run; placed timing of the engine at SS; run review_fit
+       (consecutive improving hypotheses)
+   * - R9
+     - 215 mW over 0.094 mm2 fed at one point per bump 40 um apart gives about
+       2.5% of drop against the top's 1.75%.
+     - serious
+     - Bumps modelled as 16 um pads on a 40 um grid per rail, fed along the
+       M9 straps under each pad.
+     - Top and engine IR runs (not built yet)
+   * - R10
+     - 5 to 7 lanes give fractional cycles per hypothesis.
+     - minor
+     - ``LANES`` is 4 or 8.
+     - First synthesis records the cell counts; the bench prints
+       ``FIGURE lanes``
+   * - R11
+     - At 4 lanes the accumulate grows by two cycles and a 16-cycle loop
+       becomes 18.
+     - minor
+     - At 4 lanes the other stages fit in 12 cycles.
+     - Loop assertion at the ``LANES`` chosen
+   * - R12
+     - A 16 x 16-bit threshold table in flops for the later change exceeds 2%
+       of engine cell area.
+     - minor
+     - The second threshold is a reserved norm-table field and the flag a
+       reserved control bit.
+     - ECO record with cell area before and after (not built yet)
+   * - R13
+     - With row 0 in the south row, R0 would put its clock pin on the die edge.
+     - minor
+     - North row R0, south row MX.
+     - Floorplan check script (orientation and pin sides)
+   * - R14
+     - With ready registered on both sides two words arrive after ready falls,
+       and a two-entry skid buffer loses one.
+     - minor
+     - Skid buffers of three entries.
+     - Bench run backpressure (toggled every cycle, held long, random)
+   * - R15
+     - The residual cut needs the profile energy, which no unit formed.
+     - minor
+     - The projection unit forms it per axis.
+     - Model comparison of flagged and split clusters in every bench run
+
+Second round
+------------
+
+A second reading of the plan found six more cases. All six held for the plan
+as written, and the specification was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Two tracks share row 2, so the row profile has one peak. With template
+       (1, 2, 1) and profile (0, 10, 20, 10, 1, 0, 0, 0), one hit at row 2
+       scores 600 and the pair (2, 4) scores 600.7 with amplitudes 9.9 and
+       0.3. A second template never lowers a least-squares score, so almost
+       any noise splits the axis and one track gets a wrong row.
+     - serious
+     - The one-hit score carries a configured margin M (num = d^2 + M N), so a
+       pair wins only by explaining more than M. Pairs with an amplitude of 0
+       or below never win. An axis whose coarse best is a one-hit fit is
+       refined as one hit and both hits take its coordinate.
+     - Bench run review_fit (shared row with noise)
+   * - S2
+     - Two clusters with hits at (1, 3) and (6, 12), and at (1, 12) and
+       (6, 3), have the same row and column profiles, so every score matches
+       and one of the two records is wrong.
+     - serious
+     - When both axes split, the engine reads the four pixels nearest the
+       candidate hits and keeps the pairing with more charge, straight pairing
+       on a tie.
+     - Bench run review_fit (both clusters)
+   * - S3
+     - The unit and the builder leave reset together and the builder sends
+       the template packet first. The ingress drops it as the fragment before
+       the first ``in_last``, the control word then sets the configured flag, and
+       every engine searches unwritten templates.
+     - serious
+     - A one-beat null packet, dropped without a record, which the builder
+       sends first after every reset.
+     - Bench runs reset_mid and reset_min (resets between and within packets)
+   * - S4
+     - With ``out_ready`` registered at its pin, the output register cannot tell
+       whether the word on the pins was just taken, so a word is sent twice or
+       lost, or the output runs at one word in two cycles, which a 17-word
+       record cannot afford.
+     - serious
+     - ``out_ready`` steers a two-entry output buffer directly and is the one
+       functional port not registered. 445 ps remain for that path.
+     - Bench run backpressure; placed timing of the top
+   * - S5
+     - A 2-pixel grid that includes the last pixel has 9 column and 5 row
+       positions, so the coarse steps need 36 and 10 pairs, and the search
+       stage 170 cycles against 160.
+     - serious
+     - With an even length the last pixel pairs only with the grid position
+       before it: 29 and 7 pairs. Hits on the last two pixels stay reachable.
+     - Bench run review_fit (hits on the last two columns and rows); the
+       cycles bound checked on every searched record
+   * - S6
+     - A template packet that ends early has already written part of every
+       engine's store, while the configured flag stays set, so later clusters
+       are searched with mixed templates.
+     - serious
+     - A configuration packet with an early or late ``in_last`` clears the
+       configured flag of every engine. Its earlier writes stay.
+     - Bench run errors (configuration framing errors, then clusters, then
+       reload)
