@@ -214,7 +214,7 @@ Configuration header
      - Address of the first word
    * - 49:41
      - count
-     - Words, 1 to 256 (0 is malformed)
+     - Words, 1 to 511 (0 is malformed)
    * - 40:0
      - reserved
      -
@@ -309,8 +309,10 @@ error record (status malformed) is sent in its place. A packet whose
 ``in_last`` is late therefore also swallows the beats that follow it, up to the
 next ``in_last``.
 
-A configuration packet with an early or late ``in_last`` has already written
-its earlier words. Those writes stay, and the configured flag of every engine
+The words of a configuration packet are written as their beats arrive, up to
+and including the beat on which the packet must end or the beat that carries
+an early ``in_last``. A configuration packet with an early or late ``in_last``
+has therefore already written its earlier words. Those writes stay, and the configured flag of every engine
 is cleared, so that no cluster is searched with half-loaded tables. The builder
 must then reload the whole configuration. A configuration packet with a
 malformed header writes nothing and leaves the flag alone.
@@ -436,10 +438,11 @@ Reset
 
 The minimum reset is ``rst_n`` low for 8 rising edges of ``clk``. A shorter
 pulse may leave part of the unit in reset. Reset clears every engine's
-configured flag, credits, queues and records in flight, the tag counter and
-the output buffer. Template store, norm table and thresholds keep their
-contents, but they count as invalid until a configuration ends with a control
-word, so they are reloaded after every reset and after every scan test.
+configured flag, thresholds and control word, the credits, queues and records
+in flight, the tag counter and the output buffer. Template store and norm
+table keep their contents, but they count as invalid until a configuration
+ends with a control word, so the whole configuration is reloaded after every
+reset and after every scan test.
 
 During reset and until the engines have left it, ``in_ready`` and
 ``out_valid`` are low. ``in_ready`` first rises no earlier than 6 cycles after

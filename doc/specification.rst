@@ -368,15 +368,27 @@ one-hit score makes a two-hit fit win only when it explains more than M
 Normalization
 ~~~~~~~~~~~~~
 
-num, det, a1 and a2 are each normalized to a 16-bit mantissa and an exponent
-by truncation: a value v below 2^16 keeps m = v and e = 0; otherwise
-e = bitlength(v) - 16 and m = v >> e. Only valid hypotheses are ranked, so a1
-and a2 are positive where they are used.
+A value v >= 0 is normalized to a W-bit mantissa and an exponent by
+truncation: if v < 2^W, m = v and e = 0; otherwise e = bitlength(v) - W and
+m = v >> e. Two widths are used:
+
+- narrow (W = 16): num, det, a1 and a2 of every hypothesis, for the ranking
+  inside the tracker's one-cycle compare;
+- wide (W = 32): num and det of the two bests of each axis, for the final
+  choice between one and two hits, the residual cut and the amplitudes.
+
+The narrow width keeps the one-cycle compare and its look-ahead products
+small, and its error (below 2^-15 of a score) does not matter when
+neighbouring positions are ranked. The choice between one and two hits
+compares scores near 10^8 whose difference must be resolved to the margin M,
+so it needs the wide width. Only valid hypotheses are ranked, so a1 and a2 are
+positive where they are used.
 
 Compare
 ~~~~~~~
 
-Hypothesis h beats hypothesis b when h is valid and either b is not valid or
+For normalized values at one width, hypothesis h beats hypothesis b when h is
+valid and either b is not valid or
 
   m_num(h) * m_det(b) * 2^(e_num(h) + e_det(b)) >
   m_num(b) * m_det(h) * 2^(e_num(b) + e_det(h)),
@@ -387,76 +399,83 @@ tie, and an invalid hypothesis never wins.
 Search
 ------
 
-Each axis is searched on its own, with its own best hypothesis, which starts
-empty (not valid). Hypotheses are ranked in the order below, and each one
-replaces the best of its axis when it beats it.
+Each axis is searched on its own, and keeps two bests: the best one-hit
+hypothesis S and the best two-hit hypothesis B. Both start empty (not valid).
+One-hit hypotheses are ranked against S and two-hit hypotheses against B,
+each in the order below, with the narrow compare. The two tracks are
+independent, so the schedule may interleave them freely.
 
 1. Coarse grid. The grid holds the even pixels 0, 2, 4 and so on below n, and
-   the last pixel n - 1 when n is even.
+   the last pixel n - 1 when n is even. Shift 0 throughout the coarse steps.
 2. Coarse one-hit: a one-hit hypothesis at 4g for each grid position g, in
-   increasing order. Shift 0 throughout the coarse steps.
-3. Coarse two-hit: every pair (4g, 4h) of even grid positions with g < h, in
+   increasing order.
+3. Fine one-hit: with p the position of S after step 2, one-hit hypotheses
+   at q = p - 4 to p + 4, q not p, in increasing order. Skipped when S is
+   empty.
+4. Coarse two-hit: every pair (4g, 4h) of even grid positions with g < h, in
    increasing order of g and then h, hit 1 at g. When n is even and at least
    2, then the pair (4(n - 2), 4(n - 1)). The last pixel pairs only with its
    neighbour: this keeps the step at 29 pairs for 16 columns and still lets
    two hits reach the last two pixels.
-4. The mode of the axis is the kind of its best after the coarse steps.
-5. Two-hit mode, with best (p1, p2): fine hit 1 ranks (q, p2) for
-   q = p1 - 4 to p1 + 4, q not p1, in increasing order. Then, with p1' the
-   hit 1 of the best after that step, fine hit 2 ranks (p1', q) for
-   q = p2 - 4 to p2 + 4, q not p2.
-6. One-hit mode, with best p: fine one-hit ranks q = p - 4 to p + 4, q not p.
-7. A fine hypothesis whose positions are out of range, or whose two hits lie
-   less than one pixel (4 quarter pixels) apart, is invalid.
-8. An axis whose best is still empty after the coarse steps skips the fine
-   steps.
+5. Fine hit 1: with (p1, p2) the positions of B after step 4, two-hit
+   hypotheses (q, p2) for q = p1 - 4 to p1 + 4, q not p1, in increasing order.
+   Then fine hit 2: with p1' the hit 1 of B after fine hit 1, hypotheses
+   (p1', q) for q = p2 - 4 to p2 + 4, q not p2. Skipped when B is empty.
+6. A hypothesis with a position out of range, or with two hits less than one
+   pixel (4 quarter pixels) apart, is invalid.
+7. Choice: with num and det of S and B at the wide width, the axis takes B
+   (two hits) when B beats S, and S (one hit) otherwise. An axis with both
+   empty has no result.
 
-Hit 1 stays below hit 2 on each axis by at least one pixel. The result of an
-axis is its best: the kind, one or two positions, and the normalized num,
-det, a1 and a2.
+Both fits are refined before they are compared. A single hit between two
+grid pixels is thereby compared at its own position, and not at a grid
+pixel where a pair of coarse templates could fit it better than one. The
+margin M in the one-hit num makes B win only when the second hit explains
+more than M of profile energy. Hit 1 stays below hit 2 by at least one pixel.
 
 Cycle budget
 ~~~~~~~~~~~~
 
-A two-hit column hypothesis takes 16 / ``LANES`` correlator cycles, a two-hit
-row hypothesis 8 / ``LANES``. A one-hit hypothesis uses both product banks of
-the lanes for its single template, so it takes 8 / ``LANES`` cycles on the
-column axis and one cycle on the row axis at 8 lanes. The fine steps depend on
-the result of the step before, so the schedule interleaves the axes: the
-column axis issues while the row axis waits for its loop, and the other way
-round. The worst cluster (16 columns, 8 rows, both axes in two-hit mode) at
-8 lanes:
+A hypothesis that needs one new correlation takes 16 / ``LANES`` cycles of
+the correlator on the column axis and 8 / ``LANES`` on the row axis, because
+the lanes then use both product banks for the one template. The coarse
+two-hit hypotheses need no new correlation: both their d values are those of
+the coarse one-hit hypotheses at the same grid positions, which the engine
+keeps, so they only need the solver and issue one per cycle. The fine steps
+depend on the step before, so the schedule interleaves the axes and the
+tracks: one issues while another waits for its loop. The worst cluster
+(16 columns, 8 rows) at 8 lanes:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Hypotheses
+     - Hypotheses, x + y
      - Cycles at 8 lanes
-   * - coarse one-hit, x and y
+   * - coarse one-hit
      - 9 + 5
      - 14
-   * - coarse two-hit, x
-     - 29
-     - 58
-   * - coarse two-hit, y
-     - 7
-     - 7
-   * - fine hit 1, x and y
+   * - fine one-hit
+     - 8 + 8
      - 16
-     - 24
-   * - fine hit 2, x and y
+   * - coarse two-hit
+     - 29 + 7
+     - 36
+   * - fine hit 1
+     - 8 + 8
      - 16
-     - 24
-   * - loop waits not hidden by the other axis
+   * - fine hit 2
+     - 8 + 8
+     - 16
+   * - loop waits not hidden
      -
-     - about 20
-   * - last update and residual decision
+     - about 30
+   * - choice and residual decision
      -
-     - 6
+     - about 6
    * - search stage
      -
-     - about 153 of 160
+     - about 134 of 160
 
 The search stage runs from the first hypothesis issued to the residual
 decision, and its length is reported in the record header (cycles). It must
@@ -476,25 +495,28 @@ takes two more cycles, so the other stages must fit in 12.
 
 The compare must finish in one cycle (requirement 10), and two 16-bit
 products, their alignment and a compare do not fit in 943 ps. The tracker
-therefore forms the cross-products of each hypothesis against the best as it
-stood three hypotheses earlier and against every same-axis hypothesis still
-ahead of it in the look-ahead stages, and compares them there. The one-cycle
-stage only selects the result that belongs to the best actually held, and
-updates the best. Assertions in ``csu_tracker`` check both the 16-cycle loop and
-the one-cycle compare in every simulation.
+therefore forms the cross-products of each hypothesis against the best of its
+track as it stood three hypotheses earlier and against every hypothesis of the
+same axis and track still ahead of it in the look-ahead stages, and compares
+them there. The one-cycle stage only selects the result that belongs to the
+best actually held, and updates the best. Assertions in ``csu_tracker`` check
+both the 16-cycle loop and the one-cycle compare in every simulation.
 
 Residual cut and record
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-For each axis, with T the threshold of its axis and bin, V = E - T for a two-hit
-best and V = E - T + M for a one-hit best (num carries M there). The axis
-passes when V <= 0 or when
+The result unit makes the choice of step 7 and the cut, both at the wide
+width, with one shared multiplier. For each axis, with T the threshold of its
+axis and bin and its chosen best, V = E - T for two hits and V = E - T + M for
+one hit (num carries M there). The axis passes when V <= 0 or when
 
   m(V) * m_det * 2^(e(V) + e_det) <= m_num * 2^(e_num),
 
-with V normalized as above. The cluster is flagged when either axis fails or
-has an empty best. A flagged cluster's record carries its map read back from
-``u_map``.
+with V, num and det normalized at the wide width (V needs no truncation). The
+cluster is flagged when either axis fails or has no result. A flagged
+cluster's record carries its map read back from ``u_map``. The status of a job
+is decided in this order: malformed, unconfigured, zero charge, then the
+search.
 
 Otherwise the record holds the hits. With x1 < x2 the column positions and
 y1 < y2 the row positions of the two-hit axes:
@@ -511,9 +533,9 @@ y1 < y2 the row positions of the two-hit axes:
   x1 and a2 with x2.
 
 An amplitude a / det is sent as min(65535, floor(m_a * 2^(e_a + 8) /
-(m_det * 2^e_det))), unsigned 8.8, from the normalized values. The record
-header and hit words are as in the interface note, with x = 4 * origin_col +
-p_x and y = 4 * origin_row + p_y.
+(m_det * 2^e_det))), unsigned 8.8, with a at the narrow width and det at the
+wide width. The record header and hit words are as in the interface note,
+with x = 4 * origin_col + p_x and y = 4 * origin_row + p_y.
 
 Engine registers and configured flag
 ------------------------------------

@@ -24,6 +24,9 @@ package csu_pkg;
   localparam int NUM_EXP_W = 6;
   localparam int DET_EXP_W = 5;
   localparam int AMP_EXP_W = 5;
+  localparam int WIDE_W    = 32;         // mantissas for the final choice and the cut
+  localparam int NUM_WEXP_W = 6;
+  localparam int DET_WEXP_W = 4;
   localparam int THRESH_W  = 28;
   localparam int MARGIN_W  = 16;
   localparam int POS_X_W   = 6;          // quarter pixels, 0 to 63
