@@ -127,7 +127,8 @@ First round
      - With ready registered on both sides two words arrive after ready falls,
        and a two-entry skid buffer loses one.
      - minor
-     - Skid buffers of three entries.
+     - Skid buffers of three entries, made four so that a flagged record
+       streams at one word per cycle.
      - Bench run backpressure (toggled every cycle, held long, random)
    * - R15
      - The residual cut needs the profile energy, which no unit formed.

@@ -120,7 +120,11 @@ Records
 Each engine sends its records on ``res_valid``, ``res_last`` and ``res_data``
 under ``res_ready``. Both sides register the handshake, so ready takes one
 cycle each way and an engine may send up to two words after ready falls. The
-merger's skid buffers hold three words per engine for that reason. The merger
+merger's skid buffers therefore need three words per engine to lose nothing,
+and hold four, so that an engine can stream a 17-word flagged record at one
+word per cycle across the four-cycle round trip. With three entries an engine
+streams three words in four cycles, and a run of flagged clusters then takes
+21 cycles each. The merger
 picks the next engine in round-robin order that has a word waiting, and stays
 with it up to ``res_last``, so records are never interleaved. Its output FIFO
 feeds the two-entry output buffer that drives ``out_*``.
