@@ -440,9 +440,9 @@ more than M of profile energy. Hit 1 stays below hit 2 by at least one pixel.
 Cycle budget
 ~~~~~~~~~~~~
 
-A hypothesis that needs one new correlation takes 16 / ``LANES`` cycles of
-the correlator on the column axis and 8 / ``LANES`` on the row axis, because
-the lanes then use both product banks for the one template. The coarse
+A hypothesis that needs one new correlation uses both product banks of the
+lanes for its one template, so it takes 8 / ``LANES`` cycles of the correlator
+on the column axis and one cycle on the row axis. The coarse
 two-hit hypotheses need no new correlation: both their d values are those of
 the coarse one-hit hypotheses at the same grid positions, which the engine
 keeps, so they only need the solver and issue one per cycle. The fine steps
