@@ -1,0 +1,35 @@
+source flow/common/platform.tcl
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+file mkdir $out
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# LIBRARIES
+# LVT comes first and sets the units, the SRAM views last.
+read_liberty {*}[corner_libs $slow_corner] {*}$macro_libs
+set_dont_use $dont_use_synth
+set_tie_cells -low $tie_low -high $tie_high
+
+# REGISTERS
+# Every register of the RTL keeps its name and polarity, so that the scan swap
+# finds plain DFFHQN flops and the equivalence checks pair them by name.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# DESIGN
+# Units that the floorplan places by name keep their own modules.
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+}
+read_rtl -top $top {*}$::env(SYNTH_FILES)
+foreach module $::env(SYNTH_BLACKBOXES) { read_rtl -blackbox $module }
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# BUILD
+synthesize -stages $out/stages
+report_results
+report_cell_usage > $out/synth.cells
+write_netlist $out/synth.v

@@ -1,0 +1,20 @@
+# SYNTHESIS
+SYNTH         := gatesyn
+SYNTH_THREADS := 4
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_RUN      = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+# Placement of a whole partition may take 8 threads when the machine is idle.
+PNR           := laypnr
+PNR_THREADS   := 4
+PNR_RUN        = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
+
+# SIMULATION
+SIM           := poppy
+SIM_RUN        = $(SIM) sim
+
+# EQUIVALENCE
+EQUIV         := eqcheck
+EQUIV_THREADS := 4
+EQUIV_RUN      = $(EQUIV) --threads $(EQUIV_THREADS)
