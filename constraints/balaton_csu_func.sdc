@@ -1,0 +1,57 @@
+# CLOCK
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Functional mode holds scan shift off, which also closes the clock gates' test enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [get_ports in_ready]
+set_load 10 [get_ports {out_valid out_last out_data[*]}]
+set_load 10 [get_ports {scan_out[*]}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Candidate stream from the cluster builder, west edge
+set_input_delay {*}$outside -max 380 [get_ports {in_valid in_last in_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {in_valid in_last in_data[*]}]
+set_output_delay {*}$outside -max 380 [get_ports in_ready]
+set_output_delay {*}$outside -min 0 [get_ports in_ready]
+
+# Hit stream to the track fitter, east edge
+set_output_delay {*}$outside -max 470 [get_ports {out_valid out_last out_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {out_valid out_last out_data[*]}]
+set_input_delay {*}$outside -max 470 [get_ports out_ready]
+set_input_delay {*}$outside -min 0 [get_ports out_ready]
+
+# Scan shift enable, west edge
+set_input_delay {*}$outside -max 380 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# Scan chains
+# No chain shifts in functional mode, so the chain ports keep only 100 ps
+# outside and leave the rest of the period to the paths between them and the
+# first and last flops, which cross the die from the engines.
+set_input_delay {*}$outside -max 100 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# RESET
+# rst_n is asynchronous at the pin and enters the two-flop synchronizer, so it
+# has no input delay. Its path to the first stage is bounded at the functional
+# period, and its hold check is dropped because the synchronizer absorbs any
+# arrival time.
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
