@@ -24,8 +24,8 @@ module csu_merger
   logic [WORD_W:0] skid_word [ENGINES][SKID_DEPTH];     // {last, data}
   logic [1:0]      skid_write_pointer [ENGINES];
   logic [1:0]      skid_read_pointer [ENGINES];
-  logic [1:0]      skid_count [ENGINES];
-  logic [1:0]      skid_count_next [ENGINES];
+  logic [2:0]      skid_count [ENGINES];
+  logic [2:0]      skid_count_next [ENGINES];
   logic [7:0]      skid_nonempty;
   logic [7:0]      skid_pop;
   logic [7:0]      ready_next;
@@ -36,20 +36,15 @@ module csu_merger
   // while the entries have room for every word that the last two cycles of ready still allow.
   always_comb begin
     for (int engine = 0; engine < ENGINES; engine++) begin
-      skid_nonempty[engine]   = skid_count[engine] != 2'd0;
-      skid_count_next[engine] = skid_count[engine] + 2'(res_valid[engine]) - 2'(skid_pop[engine]);
-      ready_next[engine]      = 3'(skid_count_next[engine]) + 3'(res_ready[engine]) + 3'(ready_late[engine]) <= 3'(SKID_DEPTH - 1);
+      skid_nonempty[engine]   = skid_count[engine] != 3'd0;
+      skid_count_next[engine] = skid_count[engine] + 3'(res_valid[engine]) - 3'(skid_pop[engine]);
+      ready_next[engine]      = 4'(skid_count_next[engine]) + 4'(res_ready[engine]) + 4'(ready_late[engine]) <= 4'(SKID_DEPTH - 1);
     end
   end
 
   always_comb begin
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      case (skid_read_pointer[engine])
-        2'd0:    skid_head[engine] = skid_word[engine][0];
-        2'd1:    skid_head[engine] = skid_word[engine][1];
-        default: skid_head[engine] = skid_word[engine][2];
-      endcase
-    end
+    for (int engine = 0; engine < ENGINES; engine++)
+      skid_head[engine] = skid_word[engine][skid_read_pointer[engine]];
   end
 
   always_ff @(posedge clk) begin
