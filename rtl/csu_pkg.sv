@@ -2,7 +2,7 @@
 package csu_pkg;
 
   // SIZING
-  localparam int LANES = 8;              // correlator lanes, 4 or 8
+  localparam int LANES = 4;              // correlator lanes, 4 or 8
 
   // MAP AND PROFILES
   localparam int MAX_ROWS  = 8;
