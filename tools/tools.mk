@@ -18,3 +18,8 @@ SIM_RUN        = $(SIM) sim
 EQUIV         := eqcheck
 EQUIV_THREADS := 4
 EQUIV_RUN      = $(EQUIV) --threads $(EQUIV_THREADS)
+
+# PRESENCE
+# A machine without one of the team's tools cannot run the flow, and fails.
+TOOLS_PRESENT = @for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+  command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; done; echo "tools present"
