@@ -150,3 +150,42 @@ csu_engine-picture: $(ENGINE)/place.odb
 
 balaton_csu-picture: $(TOP)/place.odb
 	PICTURE_LEFS=$(ENGINE)/views/csu_engine.lef PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$(TOP)/place.png $(PICTURE) > $(TOP)/picture.log 2>&1
+
+# FLOW GATE
+# The placed engine fails here on a constraint that finds nothing, an
+# unconstrained endpoint, a macro out of place or an unconnected supply.
+.PHONY: csu_engine-gate
+csu_engine-gate: $(ENGINE)/place.odb
+	@GATE_BLOCK=csu_engine $(PNR_RUN) flow/common/gate.tcl > $(ENGINE)/gate.log 2>&1; rc=$$?; \
+	  grep "^GATE" $(ENGINE)/gate.log; exit $$rc
+
+# CONTINUOUS INTEGRATION
+# scripts/ci.sh runs the steps below in turn, past any failure, and counts them.
+.PHONY: ci ci-tools ci-model ci-function-top ci-function-engine ci-flow ci-equiv ci-early-engine ci-early-top ci-checks
+ci:
+	scripts/ci.sh
+
+ci-tools:
+	$(TOOLS_PRESENT)
+
+ci-model:
+	python3 -m unittest discover -s model -t .
+
+ci-function-top:
+	signoff run signoff/balaton_csu.toml --only lock,design,bench,mutants,goals --out $(BUILD)/ci/balaton_csu.function
+
+ci-function-engine:
+	signoff run signoff/csu_engine.toml --only lock,design,bench,mutants,goals --out $(BUILD)/ci/csu_engine.function
+
+ci-flow: csu_engine-gate
+
+ci-equiv:
+	$(MAKE) --no-print-directory csu_engine-equiv-place
+
+ci-early-engine: $(ENGINE)/place.odb
+	signoff run signoff/csu_engine.toml --early $(ENGINE)/place.def --out $(BUILD)/ci/csu_engine.early
+
+ci-early-top: $(TOP)/synth.v
+	signoff run signoff/balaton_csu.toml --early $(TOP)/synth.v --out $(BUILD)/ci/balaton_csu.early
+
+ci-checks: csu_engine-checks

@@ -151,7 +151,7 @@ module csu_result
 
   // RESIDUALS
   // V = E - T, and M is added once the axis is known to keep one hit, because num carries M.
-  // E stays below 133,171,201 and M below 2^16, so a positive V fits in 27 bits.
+  // E is at most 8 * 4080^2 = 133,171,200 and M below 2^16, so a positive V fits in 27 bits.
   logic [ENERGY_W-1:0]  residual_energy;
   logic signed [28:0]   residual_start;
 

@@ -66,8 +66,10 @@ place_macro -macro_name [$tmpl_b getName] -orientation R0 -location [list [expr 
 # the M4 spacing to copy B's obstruction.
 place_macro -macro_name [$norm getName] -orientation R0 \
   -location [list [expr {$east - $sram_width}] [expr {$south + $sram_height + $macro_gap}]]
+# place_macro rounds the location up to its grid, so the map buffer is asked
+# one grid step lower to keep its top edge inside the core.
 place_macro -macro_name [$map getName] -orientation R0 \
-  -location [list [expr {$west + $core_width / 2 - $sram_width}] [expr {$north - $sram_height}]]
+  -location [list [expr {$west + $core_width / 2 - $sram_width}] [expr {$north - $sram_height - 0.048}]]
 
 # Soft blockages along each pin edge keep the placer's logic back, so that
 # hold buffers on the SRAM inputs find room next to the pins.
