@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import functools
 import random
 import sys
@@ -283,6 +284,38 @@ def added(*rows):
     return [min(255, sum(values)) for values in zip(*rows)]
 
 
+def model_cluster(pixels, cols, angle_x, angle_y):
+    header = model.cluster_header(0, 0, 0, angle_x, angle_y, len(pixels), cols)
+    return model.Cluster(header, [model.pack_row(row) for row in pixels])
+
+
+def lowest_passing_threshold(config, cluster, axis, thresholds, margin):
+    """Smallest threshold of the cluster's bin on one axis that gives a hits record, with
+    the header of that record, or None."""
+    trial = copy.copy(config)
+    trial.thresholds = list(thresholds)
+    trial.margin = margin
+    address = axis << 4 | model.axis_bin(cluster, axis)
+
+    def header(threshold):
+        trial.thresholds[address] = threshold
+        return model.search_cluster(cluster, trial)[0]
+
+    def passes(threshold):
+        return model.field(header(threshold), 18, 16) == model.STATUS_HITS
+
+    low, high = 0, (1 << 28) - 1
+    if not passes(high):
+        return None
+    while low < high:
+        middle = (low + high) // 2
+        if passes(middle):
+            high = middle
+        else:
+            low = middle + 1
+    return low, header(low)
+
+
 # CASE FILES
 
 def stim_line(op, data=0, last=False):
@@ -553,6 +586,12 @@ def review_fit():
         for row, col in (first, second):
             pixels[row][col] = 200
         case.cluster(pixels, 16, angle(0), angle(0))
+
+    # Amplitudes that leave the 8.8 range before the division starts: a column
+    # of 2040 with the faint template, and one pixel of charge 1 with the
+    # full-scale template
+    case.cluster([[0, 255, 0, 0] + [0] * 12 for _ in range(8)], 4, angle(2), angle(2))
+    case.cluster([[0] * 5 + [1] + [0] * 10], 16, angle(2), angle(0))
     return case
 
 
@@ -659,6 +698,9 @@ def errors():
                                 hit_map(3, 8, 0, 0, [(Fraction(4), Fraction(1), 1)]))
     late[-1] = (late[-1][0], False)
     case.send(late)
+    # The error record is due at the beat where the packet should have ended,
+    # before the rest of the packet arrives
+    case.drain()
     case.send(swallowed)
     good()
 
@@ -690,6 +732,7 @@ def errors():
     late = model.config_packet(model.TARGET_NORM, address, mixed.norm_words()[address:address + 4])
     late[-1] = (late[-1][0], False)
     case.send(late)
+    case.drain()
     case.send(swallowed)
     good(rows=3, cols=7)
     case.send(control_packet(DEFAULT_MARGIN))
@@ -764,6 +807,15 @@ def errors():
         case.hits(2, 4, 0, 0, [(Fraction(4 + shift, 4), Fraction(0), Fraction(5, 4))], noise=False)
         good(rows=3, cols=4)
     good(rows=5, cols=16)
+    good()
+
+    # A null packet between packets, and a configuration header with in_last
+    # while a cluster is still held, so the clear waits behind the header
+    case.null()
+    good()
+    case.send([(model.config_header(model.TARGET_NORM, 0, 4), True)])
+    good()
+    case.send(control_packet(DEFAULT_MARGIN))
     good()
     return case
 
@@ -858,6 +910,40 @@ def config():
         case.send(register_packet(thresholds, 3000 + 1500 * index))
     for _ in range(8):
         case.realistic(triple=0.2)
+
+    # Residuals right at the cut. Each threshold is the lowest that passes its
+    # cluster and has bit 3 set, so a threshold 8 lower flags it. Eight copies
+    # follow the register write, which waits for every credit, so every engine
+    # gets one.
+    thresholds = default_thresholds()
+    edges = []
+    for axis, split, rows, cols in ((X, 1, 8, 16), (Y, 0, 2, 10)):
+        while True:
+            angle_x = rng.integer(0, 255)
+            angle_y = rng.integer(0, 255)
+            if split:
+                hits = [(rng.fraction(1, 6), rng.fraction(0, rows - 1), 1),
+                        (rng.fraction(9, 14), rng.fraction(0, rows - 1), 1)]
+            else:
+                hits = [(rng.fraction(2, cols - 3), rng.fraction(0, rows - 1), 1)]
+            pixels = hit_map(rows, cols, angle_x, angle_y, hits, rng)
+            cluster = model_cluster(pixels, cols, angle_x, angle_y)
+            found = lowest_passing_threshold(case.unit.config, cluster, axis, thresholds,
+                                             DEFAULT_MARGIN)
+            if found is None:
+                continue
+            threshold, header = found
+            if threshold & 8 and model.field(header, 1 - axis, 1 - axis) == split:
+                break
+        thresholds[axis << 4 | model.axis_bin(cluster, axis)] = threshold
+        edges.append((pixels, cols, angle_x, angle_y))
+    case.send(register_packet(thresholds, DEFAULT_MARGIN))
+    for pixels, cols, angle_x, angle_y in edges:
+        for _ in range(8):
+            case.cluster(pixels, cols, angle_x, angle_y)
+    statuses = {model.field(record[0], 18, 16) for record in case.unit.epochs[-1][-16:]}
+    if statuses != {model.STATUS_HITS}:
+        raise RuntimeError("config: a cluster at the cut does not pass its threshold")
     return case
 
 
