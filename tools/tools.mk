@@ -12,12 +12,16 @@ PNR_RUN        = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 
 # SIMULATION
 SIM           := poppy
+SIM_THREADS   := 4
 SIM_RUN        = $(SIM) sim
+# Netlists run from the kit's cell models with zero delays.
+SIM_NETLIST_RUN = $(SIM) sim --threads $(SIM_THREADS) -nospecify
 
 # EQUIVALENCE
 EQUIV         := eqcheck
 EQUIV_THREADS := 4
-EQUIV_RUN      = $(EQUIV) --threads $(EQUIV_THREADS)
+# tools/equiv.sh writes the reference and the job, and runs the check.
+EQUIV_RUN      = EQUIV_THREADS=$(EQUIV_THREADS) sh tools/equiv.sh
 
 # PRESENCE
 # A machine without one of the team's tools cannot run the flow, and fails.
