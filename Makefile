@@ -6,12 +6,14 @@ TOP := $(BUILD)/balaton_csu
 
 .PHONY: all rebuild synth place early checks FORCE
 .PHONY: csu_engine-synth csu_engine-floorplan csu_engine-pdn csu_engine-place csu_engine-views
-.PHONY: csu_engine-clock csu_engine-route
+.PHONY: csu_engine-clock csu_engine-route csu_engine-final csu_engine-gds csu_engine-signoff
+.PHONY: csu_engine-equiv csu_engine-equiv-place
 .PHONY: balaton_csu-synth balaton_csu-floorplan balaton_csu-pdn balaton_csu-place
+.PHONY: balaton_csu-clock balaton_csu-route balaton_csu-final balaton_csu-gds balaton_csu-bumps balaton_csu-signoff
 .PHONY: csu_engine-early balaton_csu-early csu_engine-checks balaton_csu-checks
 .PHONY: csu_engine-picture balaton_csu-picture
 
-all: csu_engine-route balaton_csu-place
+all: csu_engine-gds balaton_csu-place
 
 # Removes every stamp, so that each stage runs again from the committed files.
 rebuild:
@@ -48,6 +50,8 @@ csu_engine-place: $(ENGINE)/place.odb
 csu_engine-views: $(ENGINE)/views/csu_engine.lef
 csu_engine-clock: $(ENGINE)/clock.odb
 csu_engine-route: $(ENGINE)/route.odb
+csu_engine-final: $(ENGINE)/final.odb
+csu_engine-gds: $(ENGINE)/final.gds
 
 $(ENGINE)/synth.sum: FORCE
 	$(call stamp,$(ENGINE_RTL) constraints/csu_engine_func.sdc $(SYNTH_SCRIPT) $(COMMON))
@@ -71,25 +75,62 @@ $(ENGINE)/clock.sum: $(ENGINE)/place.odb FORCE
 $(ENGINE)/route.sum: $(ENGINE)/clock.odb FORCE
 	$(call stamp,$(ENGINE)/clock.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/route.tcl $(COMMON))
 
-$(ENGINE)/views.sum: $(ENGINE)/place.odb FORCE
-	$(call stamp,$(ENGINE)/place.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/views.tcl $(COMMON))
+$(ENGINE)/final.sum: $(ENGINE)/route.odb FORCE
+	$(call stamp,$(ENGINE)/route.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/final.tcl $(COMMON))
+
+$(ENGINE)/views.sum: $(ENGINE)/final.odb FORCE
+	$(call stamp,$(ENGINE)/final.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/views.tcl $(COMMON))
 
 $(ENGINE)/%.odb: $(ENGINE)/%.sum
 	$(PNR_RUN) flow/csu_engine/$*.tcl > $(ENGINE)/$*.log 2>&1
 
-# Views of the placed engine let the top be floorplanned and placed before
-# the engine is routed. One session a corner: with several corners loaded,
-# every view would get the slow clock-to-output.
+# Views of the routed engine, with extracted parasitics: the abstract, the
+# netlist, and Liberty and SPEF for each corner. One session a corner: with
+# several corners loaded, every view would get the slow clock-to-output.
 $(ENGINE)/views/csu_engine.lef: $(ENGINE)/views.sum
 	for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner $(PNR_RUN) flow/csu_engine/views.tcl > $(ENGINE)/views_$$corner.log 2>&1 || exit 1; \
 	done
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map and merges the
+# cells' layout. The SRAMs ship without layout and stay black boxes.
+$(ENGINE)/gds.sum: $(ENGINE)/final.odb FORCE
+	$(call stamp,$(ENGINE)/final.def $(ENGINE)/final.files flow/common/stream_gds.py)
+
+$(ENGINE)/final.gds: $(ENGINE)/gds.sum
+	klayout -zz -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd files=$(ENGINE)/final.files \
+	  -rd def_file=$(ENGINE)/final.def -rd top=csu_engine -rd gds_file=$(ENGINE)/final.partial.gds -rd black_boxes='fakeram.*' \
+	  -r flow/common/stream_gds.py > $(ENGINE)/gds.log 2>&1
+	mv $(ENGINE)/final.partial.gds $@
+
+# EQUIVALENCE
+# The placed netlist for CI, and the final one for sign-off, each against the RTL.
+csu_engine-equiv-place: $(ENGINE)/place.odb
+	EQUIV_TOP=csu_engine EQUIV_FILES="$(ENGINE_RTL)" EQUIV_NETLIST=$(ENGINE)/place.v \
+	  EQUIV_BASE=$(ENGINE) EQUIV_NAME=equiv_place $(EQUIV_RUN) > $(ENGINE)/equiv_place.log 2>&1
+
+csu_engine-equiv: $(ENGINE)/final.odb
+	EQUIV_TOP=csu_engine EQUIV_FILES="$(ENGINE_RTL)" EQUIV_NETLIST=$(ENGINE)/final.v \
+	  EQUIV_BASE=$(ENGINE) EQUIV_NAME=equiv_final $(EQUIV_RUN) > $(ENGINE)/equiv_final.log 2>&1
+
+# SIGN-OFF
+# The whole run of both modes, from the routed engine. It takes 20 minutes or
+# more and much memory, so nothing else heavy should run beside it.
+SIGNOFF_CORES ?= 4
+
+csu_engine-signoff: $(ENGINE)/final.gds $(ENGINE)/views/csu_engine.lef
+	signoff run signoff/csu_engine.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/csu_engine.full
 
 # TOP
 balaton_csu-synth: $(TOP)/synth.v
 balaton_csu-floorplan: $(TOP)/floorplan.odb
 balaton_csu-pdn: $(TOP)/pdn.odb
 balaton_csu-place: $(TOP)/place.odb
+balaton_csu-clock: $(TOP)/clock.odb
+balaton_csu-route: $(TOP)/route.odb
+balaton_csu-final: $(TOP)/final.odb
+balaton_csu-gds: $(TOP)/final.gds
 
 # The engines stay black boxes in the top's synthesis. Their ports are
 # registered, so the default guess of 40% of the period inside each engine
@@ -110,10 +151,41 @@ $(TOP)/pdn.sum: $(TOP)/floorplan.odb FORCE
 	$(call stamp,$(TOP)/floorplan.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/pdn.tcl $(COMMON))
 
 $(TOP)/place.sum: $(TOP)/pdn.odb FORCE
-	$(call stamp,$(TOP)/pdn.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/place.tcl $(COMMON))
+	$(call stamp,$(TOP)/pdn.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/place.tcl flow/balaton_csu/fences.tcl $(COMMON))
+
+# The trunk balances the top registers to the engines' insertion delay, so
+# the clock stage also follows the engines' timing views.
+$(TOP)/clock.sum: $(TOP)/place.odb FORCE
+	$(call stamp,$(TOP)/place.odb $(ENGINE_VIEWS) constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/clock.tcl flow/balaton_csu/fences.tcl $(COMMON))
+
+$(TOP)/route.sum: $(TOP)/clock.odb FORCE
+	$(call stamp,$(TOP)/clock.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/route.tcl flow/balaton_csu/fences.tcl $(COMMON))
+
+$(TOP)/final.sum: $(TOP)/route.odb FORCE
+	$(call stamp,$(TOP)/route.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/final.tcl $(COMMON))
 
 $(TOP)/%.odb: $(TOP)/%.sum
 	$(PNR_RUN) flow/balaton_csu/$*.tcl > $(TOP)/$*.log 2>&1
+
+# The top's GDS takes in each engine's own GDS in place of its abstract.
+$(TOP)/gds.sum: $(TOP)/final.odb $(ENGINE)/final.gds FORCE
+	$(call stamp,$(TOP)/final.def $(TOP)/final.files $(ENGINE)/final.gds flow/common/stream_gds.py)
+
+$(TOP)/final.gds: $(TOP)/gds.sum
+	klayout -zz -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd files=$(TOP)/final.files \
+	  -rd def_file=$(TOP)/final.def -rd top=balaton_csu -rd gds_file=$(TOP)/final.partial.gds -rd black_boxes='fakeram.*' \
+	  -r flow/common/stream_gds.py > $(TOP)/gds.log 2>&1
+	mv $(TOP)/final.partial.gds $@
+
+# Bump feed points of the power grid, printed for the [power] table of the
+# sign-off configuration.
+balaton_csu-bumps: $(TOP)/pdn.odb
+	@$(PNR_RUN) flow/balaton_csu/bumps.tcl 2>&1 | sed -n '/^# V/,$$p'
+
+# The top's whole run needs the engine's own whole run to have passed, and
+# must not run beside it.
+balaton_csu-signoff: $(TOP)/final.gds
+	signoff run signoff/balaton_csu.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/balaton_csu.full
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed layout, each level in a folder of its own.
@@ -145,11 +217,12 @@ balaton_csu-checks: $(TOP)/place.odb
 # The router draws nothing, so OpenROAD draws the placed DEF headless.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl
 
-csu_engine-picture: $(ENGINE)/place.odb
+csu_engine-picture: $(ENGINE)/place.odb $(ENGINE)/final.odb
 	PICTURE_DEF=$(ENGINE)/place.def PICTURE_PNG=$(ENGINE)/place.png $(PICTURE) > $(ENGINE)/picture.log 2>&1
+	PICTURE_DEF=$(ENGINE)/final.def PICTURE_PNG=$(ENGINE)/final.png $(PICTURE) >> $(ENGINE)/picture.log 2>&1
 
-balaton_csu-picture: $(TOP)/place.odb
-	PICTURE_LEFS=$(ENGINE)/views/csu_engine.lef PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$(TOP)/place.png $(PICTURE) > $(TOP)/picture.log 2>&1
+balaton_csu-picture: $(TOP)/final.odb
+	PICTURE_LEFS=$(ENGINE)/views/csu_engine.lef PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(TOP)/final.png $(PICTURE) > $(TOP)/picture.log 2>&1
 
 # FLOW GATE
 # The placed engine fails here on a constraint that finds nothing, an
@@ -189,3 +262,98 @@ ci-early-top: $(TOP)/synth.v
 	signoff run signoff/balaton_csu.toml --early $(TOP)/synth.v --out $(BUILD)/ci/balaton_csu.early
 
 ci-checks: csu_engine-checks
+
+# PROJECT SIMULATIONS AND FLAT TIMING
+# The layout checks read the final database of each level, or the stage that
+# CHECK_STAGE names (CHECK_ENGINE_STAGE for the engine alone). Estimated
+# parasitics of a placed layout serve a trial only, with ALLOW_ESTIMATE=1.
+.PHONY: xcheck xcheck-netlist scan-sim flat-timing clock-slew
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_STAGE ?= final
+CHECK_ENGINE_STAGE ?= $(CHECK_STAGE)
+ALLOW_ESTIMATE ?= 0
+CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
+SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
+ENGINE_NETLIST := $(CHECK_DIR)/layout/csu_engine.$(CHECK_ENGINE_STAGE).v
+TOP_NETLIST := $(CHECK_DIR)/layout/balaton_csu.$(CHECK_STAGE).v
+SCAN_TABLES := $(CHECK_DIR)/layout/scan_chains.$(CHECK_STAGE).$(CHECK_ENGINE_STAGE).sv
+ENGINE_SPEF := $(ENGINE_NETLIST:.v=.spef)
+TOP_SPEF := $(TOP_NETLIST:.v=.spef)
+
+# A run passes on its exit status and its own PASS line together.
+check_log = status=$$?; grep -h "^FAIL\|^$(2)" $(1) | tail -n 24; [ $$status -eq 0 ] && grep -q "^$(2).* PASS" $(1)
+
+$(CELL_MODELS): scripts/xcheck.tcl flow/common/platform.tcl
+	@mkdir -p $(dir $@)
+	tclsh scripts/xcheck.tcl $@
+
+# Netlist and scan chains of each level's layout
+$(CHECK_DIR)/layout/csu_engine.%.v: $(ENGINE)/%.odb scripts/scan_sim.tcl
+	@mkdir -p $(dir $@)
+	SCAN_DB=$< SCAN_NETLIST=$@ SCAN_CHAINS=$(@:.v=.chains) $(PNR_RUN) scripts/scan_sim.tcl > $(@:.v=.log) 2>&1 \
+	  || { grep -h "^FAIL" $(@:.v=.log); rm -f $@; exit 1; }
+
+$(CHECK_DIR)/layout/balaton_csu.%.v: $(TOP)/%.odb scripts/scan_sim.tcl
+	@mkdir -p $(dir $@)
+	SCAN_DB=$< SCAN_NETLIST=$@ SCAN_CHAINS=$(@:.v=.chains) $(PNR_RUN) scripts/scan_sim.tcl > $(@:.v=.log) 2>&1 \
+	  || { grep -h "^FAIL" $(@:.v=.log); rm -f $@; exit 1; }
+
+$(SCAN_TABLES): $(TOP_NETLIST) $(ENGINE_NETLIST) scripts/scan_sim.tcl
+	SCAN_TABLES=$@ SCAN_TOP_CHAINS=$(TOP_NETLIST:.v=.chains) SCAN_ENGINE_CHAINS=$(ENGINE_NETLIST:.v=.chains) \
+	  tclsh scripts/scan_sim.tcl || { rm -f $@; exit 1; }
+
+# Parasitics of each level's layout: extracted when it is routed
+$(CHECK_DIR)/layout/csu_engine.%.spef: $(ENGINE)/%.odb scripts/flat_timing.tcl
+	@mkdir -p $(dir $@)
+	FLAT_EXPORT=$< FLAT_SPEF=$@ $(PNR_RUN) scripts/flat_timing.tcl > $(@:.spef=.spef.log) 2>&1 \
+	  || { grep -h "^FAIL" $(@:.spef=.spef.log); rm -f $@; exit 1; }
+
+$(CHECK_DIR)/layout/balaton_csu.%.spef: $(TOP)/%.odb scripts/flat_timing.tcl
+	@mkdir -p $(dir $@)
+	FLAT_EXPORT=$< FLAT_SPEF=$@ $(PNR_RUN) scripts/flat_timing.tcl > $(@:.spef=.spef.log) 2>&1 \
+	  || { grep -h "^FAIL" $(@:.spef=.spef.log); rm -f $@; exit 1; }
+
+# FOUR-STATE RUNS
+# From an all-X start, on the RTL and on netlists with the kit's cell
+# models: the final layout's when the top has one, else the synthesized.
+XCHECK_STAGE ?= $(if $(wildcard $(TOP)/$(CHECK_STAGE).odb),$(CHECK_STAGE),synth)
+XCHECK_NETLISTS := $(if $(filter synth,$(XCHECK_STAGE)),$(ENGINE)/synth.v $(TOP)/synth.v,\
+  $(CHECK_DIR)/layout/csu_engine.$(XCHECK_STAGE).v $(CHECK_DIR)/layout/balaton_csu.$(XCHECK_STAGE).v)
+
+xcheck:
+	@mkdir -p $(CHECK_DIR)
+	@$(SIM_RUN) $(TOP_RTL) tb/models/*.sv tb/xcheck_tb.sv --top xcheck_tb > $(CHECK_DIR)/xcheck_rtl.log 2>&1; \
+	  $(call check_log,$(CHECK_DIR)/xcheck_rtl.log,XCHECK)
+
+xcheck-netlist: $(CELL_MODELS) $(XCHECK_NETLISTS)
+	@echo "four-state run on the $(XCHECK_STAGE) netlists"
+	@$(SIM_NETLIST_RUN) $(CELL_MODELS) $(SRAM_MODELS) $(XCHECK_NETLISTS) tb/xcheck_tb.sv --top xcheck_tb \
+	  > $(CHECK_DIR)/xcheck_$(XCHECK_STAGE).log 2>&1; $(call check_log,$(CHECK_DIR)/xcheck_$(XCHECK_STAGE).log,XCHECK)
+
+# SCAN SHIFT
+scan-sim: $(CELL_MODELS) $(ENGINE_NETLIST) $(TOP_NETLIST) $(SCAN_TABLES)
+	@$(SIM_NETLIST_RUN) $(CELL_MODELS) $(SRAM_MODELS) $(ENGINE_NETLIST) $(TOP_NETLIST) $(SCAN_TABLES) tb/scan_tb.sv \
+	  --top scan_tb > $(CHECK_DIR)/scan_sim.$(CHECK_STAGE).log 2>&1; $(call check_log,$(CHECK_DIR)/scan_sim.$(CHECK_STAGE).log,SCAN)
+
+# FLAT TIMING
+# Both levels' netlists, linked at the top, with each engine's parasitics
+# read under its instance. One session a mode and corner.
+FLAT_INPUTS = FLAT_ENGINE_NETLIST=$(ENGINE_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
+  FLAT_ENGINE_SPEF=$(ENGINE_SPEF) FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_ALLOW_ESTIMATE=$(ALLOW_ESTIMATE)
+
+# Runs script $(1) in every mode at corners $(2), with logs named $(3)_MODE_CORNER.log.
+define flat_runs
+@mkdir -p $(CHECK_DIR)/flat
+@failed=0; for mode in func shift; do for corner in $(2); do \
+  log=$(CHECK_DIR)/flat/$(3)_$${mode}_$$corner.log; \
+  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(CHECK_DIR)/flat $(FLAT_INPUTS) $(PNR_RUN) $(1) > $$log 2>&1 || failed=1; \
+  grep -h "^FAIL\|^parasitics\|^clock\|^slew\|^[a-z]* *[A-Z][A-Z] *setup\|^FLAT TIMING\|^CLOCK SLEW" $$log | head -n 40; \
+done; done; exit $$failed
+endef
+
+flat-timing: $(ENGINE_NETLIST) $(TOP_NETLIST) $(ENGINE_SPEF) $(TOP_SPEF)
+	$(call flat_runs,scripts/flat_timing.tcl,SS FF,timing)
+
+clock-slew: $(ENGINE_NETLIST) $(TOP_NETLIST) $(ENGINE_SPEF) $(TOP_SPEF)
+	$(call flat_runs,scripts/clock_slew.tcl,SS TT FF,slew)

@@ -9,10 +9,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# MODE
-# Shift mode holds scan_en high, so every chain shifts and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [get_ports in_ready]
@@ -36,6 +32,8 @@ set_input_delay {*}$outside -max 470 [get_ports out_ready]
 set_input_delay {*}$outside -min 0 [get_ports out_ready]
 
 # Scan shift enable, west edge
+# scan_en is timed here and not held at 1, because it falls for each capture
+# cycle and its tree must reach every scan flop and clock gate in time.
 set_input_delay {*}$outside -max 380 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 

@@ -13,10 +13,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 
-# MODE
-# Shift mode holds scan_en high, so every chain shifts and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -42,8 +38,14 @@ set_output_delay {*}$outside -min 0 [get_ports {res_valid res_last res_data[*]}]
 set_input_delay {*}$outside -max $budget [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
 
+# Scan enable, west edge
+# scan_en is timed here and not held at 1, because it falls for each capture
+# cycle and its tree must reach every scan flop and clock gate in time.
+set_input_delay {*}$outside -max $budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
 # Scan chains, in on the west edge and out on the east edge
-set_input_delay {*}$outside -max $budget [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,5 +1,6 @@
 source flow/balaton_csu/setup.tcl
 source flow/common/scan.tcl
+source flow/balaton_csu/fences.tcl
 open_stage pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -16,8 +17,6 @@ global_placement -density $place_density -skip_io -timing_driven -routability_dr
 # ELECTRICAL REPAIR
 # Every port that switches gets a buffer. scan_en reaches every scan flop and
 # engine, and gets its buffer tree here.
-set column_cells [dict create]
-foreach inst [[ord::get_db_block] getInsts] { dict set column_cells [$inst getName] 1 }
 estimate_parasitics -placement
 buffer_ports
 repair_design
@@ -26,15 +25,8 @@ repair_design
 # Setup only, under ideal clocks. Hold is repaired once the tree is built.
 repair_timing -setup
 
-# Repair buffers join the column of their driver, which would pull the bus
-# repeaters back from the row channel. Only the synthesized cells stay fenced.
-foreach region [[ord::get_db_block] getRegions] {
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      if {![dict exists $column_cells [$inst getName]]} { $group removeInst $inst }
-    }
-  }
-}
+# LEGALIZATION
+settle_fences
 detailed_placement
 check_placement
 

@@ -2,15 +2,17 @@ set block balaton_csu
 set build_dir build/balaton_csu
 set sdc_file constraints/balaton_csu_func.sdc
 
-# Hardened engines, by their placed views
+# Hardened engines, by their abstract and timing views
 set block_lefs [list build/csu_engine/views/csu_engine.lef]
+set block_gds [list build/csu_engine/final.gds]
 set block_libs [dict create]
 foreach corner {SS TT FF} {
   dict set block_libs $corner [list build/csu_engine/views/csu_engine_$corner.lib]
 }
 
 # FLOORPLAN
-set utilization 0.56              ;# of the ingress and egress columns
+set utilization 0.56              ;# of the column logic inside its fence
+set fence_share 0.40              ;# fence height over die height
 set channel 10.0                  ;# between engines, across and along the rows
 set core_margin 1.08
 set column_gap 1.08               ;# column edge to the engines beside it
@@ -19,11 +21,29 @@ set column_gap 1.08               ;# column edge to the engines beside it
 # enters on the west edge and the hit stream leaves on the east edge.
 set east_units {u_merger}
 
+# POWER GRID
+set mesh_pitch 8.0                ;# M8 and M9, per rail
+set mesh_width 1.6
+set stack_rows 6                  ;# cut rows of the via stacks from M5 to M8
+set bump_pitch 40.0               ;# per rail, VSS offset by half in x and y
+set bump_size 16.0
+set bump_origin 20.0              ;# first VDD bump centre, x and y
+
 # PLACEMENT
 set place_density 0.65
+
+# CLOCK
+set trunk_cell BUFx12f_ASAP7_75t_   ;# threshold flavour appended
+set tree_cells {BUFx4f_ASAP7_75t_ BUFx6f_ASAP7_75t_ BUFx8_ASAP7_75t_ BUFx12f_ASAP7_75t_}
+set pad_cell BUFx2_ASAP7_75t_
+set trunk_span 70.0               ;# longest trunk wire between buffers, um
+set max_pads 60
+set hold_margin 10
 
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+set layer_adjustment 0.25
+set route_hold_margin 5
 
 source flow/common/setup.tcl

@@ -35,8 +35,11 @@ proc corner_libs {corner} {
 }
 
 set cell_lefs {}
+set cell_gds {}
 foreach vt $vt_list {
-  lappend cell_lefs $lef_dir/asap7sc7p5t_28_[dict get $vt_tag $vt]_1x_220121a.lef
+  set tag [dict get $vt_tag $vt]
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
 }
 
 # MACROS

@@ -1,21 +1,101 @@
 source flow/csu_engine/setup.tcl
 open_stage place
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set db_block [ord::get_db_block]
 
 # CLOCK WIRES
 # The platform prices clock wire at 51 ohm/um, while the tree runs on M4 and
 # M5 at about 19 ohm/um.
 set_wire_rc -clock -layer M5
 
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the flops and costs hold buffers on every SRAM input. Their clock
+# pins leave clk for the build and join the register tree afterwards.
+set srams [lmap path {u_tmpl_a u_tmpl_b u_norm u_map} { find_macro $path }]
+foreach sram $srams {
+  [$sram findITerm clk] disconnect
+}
+
 # TREE
 # The engine builds its own tree from the clk pin in the middle of the south
-# edge. LVT buffers only, and the sink slew is held under the 60 ps limit
-# that sign-off measures at the typical corner.
+# edge, for the slow corner. LVT buffers only, and the sink slew is held under
+# the 60 ps limit that sign-off measures at the typical corner.
 set lvt [dict get $vt_tag [lindex $vt_list 0]]
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_$lvt \
   -buf_list [list BUFx4f_ASAP7_75t_$lvt BUFx6f_ASAP7_75t_$lvt BUFx8_ASAP7_75t_$lvt BUFx12f_ASAP7_75t_$lvt] \
   -max_sink_slew 50
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM clock pin gets a buffer of its own beside its pin edge, fed from
+# the net that feeds the nearest ungated leaf. The pin then sees about the
+# flops' insertion delay, over a short wire, and never a gated clock.
+proc is_ungated_clock {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} { return 1 }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach net [$db_block getNets] {
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver eq "" || $registers == 0 || ![string match BUF* [[$driver getMaster] getName]]} continue
+  if {[is_ungated_clock $net]} { lappend leaves $driver }
+}
+
+set buffer_gap [dbu 1.0]
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set leaf ""
+  set best_distance Inf
+  foreach driver $leaves {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set leaf $driver
+      set best_distance $distance
+    }
+  }
+
+  set master [$leaf getMaster]
+  set name clkbuf_sram_[string map {. _} [$sram getName]]
+  set buffer [odb::dbInst_create $db_block $master $name]
+  if {[$sram getOrient] eq "MY"} {
+    set x [expr {$pin_x + $buffer_gap}]
+  } else {
+    set x [expr {$pin_x - $buffer_gap - [$master getWidth]}]
+  }
+  $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  set net [odb::dbNet_create $db_block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts [format "sram clock: %s from %s, beside %s (%.1f um away)" \
+    [$sram getName] [[[$leaf findITerm A] getNet] getName] [$leaf getName] [um $best_distance]]
+}
+global_connect
+detailed_placement
 report_clock_skew
 
 # PORT BUDGETS
@@ -27,6 +107,9 @@ leave_scan_enable_free
 set_propagated_clock [all_clocks]
 
 # TIMING REPAIR
+# The SRAM inputs need about 50 ps of hold at every corner, which the
+# libraries give. The margin covers the step from estimated to extracted
+# wires.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

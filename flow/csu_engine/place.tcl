@@ -36,3 +36,4 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance sl
 report_checks -path_delay min -group_path_count 5 > $build_dir/place.hold.rpt
 
 save_stage place
+write_verilog $build_dir/place.v

@@ -6,7 +6,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_report_file $build_dir/route.congestion.rpt
 estimate_parasitics -global_routing
 
@@ -23,11 +23,24 @@ report_wns
 report_tns -min
 report_wns -min
 
-# DETAILED ROUTE
-detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
+# FILL
+# Fill and decap cells go in before the detailed route, so that the router
+# sees them and no decap lands against a finished wire.
 filler_placement $fill_masters
 global_connect
 check_placement
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
+
+# ANTENNAS
+# The ASAP7 technology LEF has no antenna rules and the library no diode, so
+# nothing can be repaired here. The check still runs and stops the stage on
+# any violation.
+set antenna_nets [check_antennas -report_file $build_dir/route.antenna.rpt]
+if {$antenna_nets != 0} {
+  error "route: $antenna_nets nets break the antenna rules"
+}
 
 report_design_area
 save_stage route

@@ -13,9 +13,22 @@ foreach line [split [read $source] \n] {
 close $source
 close $sdc
 
-open_stage place $views/csu_engine_views.sdc
-estimate_parasitics -placement
+# ROUTED ENGINE
+# scan_en is left free and fully timed, because the top times it into the
+# engine in shift mode through these same views.
+set ::clock_tree_built 1
+read_db $build_dir/final.odb
+read_sdc $views/csu_engine_views.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views/csu_engine_$view_corner.spef
+read_spef $views/csu_engine_$view_corner.spef
+
+# VIEWS
 write_timing_model -corner $view_corner -library_name csu_engine_$view_corner $views/csu_engine_$view_corner.lib
 if {$view_corner eq $slow_corner} {
   write_abstract_lef -bloat_occupied_layers $views/csu_engine.lef
+  write_verilog $views/csu_engine.v
 }

@@ -1,0 +1,10 @@
+run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+engine_lanes4_place,csu_engine,place,24.3,0,,,,9883,engine_lanes4_placement.rst
+engine_sram_on_leaf,csu_engine,clock,,0,,,,10057,engine_sram_clock.rst
+engine_sram_buffer,csu_engine,clock,33.3,0,10.0,,,10032,engine_sram_clock.rst
+engine_final_no_spef,csu_engine,final,,0,-27.0,0,0,10060,engine_signoff_full.rst
+engine_final,csu_engine,final,21.6,0,9.3,0,0,10060,engine_signoff_full.rst
+engine_signoff_full,csu_engine,signoff,27.1,0,9.1,0,0,7534.8,engine_signoff_full.rst
+top_full_height_columns,balaton_csu,place,-1659.2,-1303043,,,,2530.5,top_column_fences.rst
+top_fences_free_repair,balaton_csu,place,-343.2,-156595,,,,,top_column_fences.rst
+top_column_fences,balaton_csu,place,89.7,0,,,,2463.5,top_column_fences.rst
