@@ -592,6 +592,25 @@ def review_fit():
     # full-scale template
     case.cluster([[0, 255, 0, 0] + [0] * 12 for _ in range(8)], 4, angle(2), angle(2))
     case.cluster([[0] * 5 + [1] + [0] * 10], 16, angle(2), angle(0))
+
+    # A margin of 100 with the faint templates. Columns of 10 and 7 gain 49 from a second
+    # hit, so they keep one hit here and split at a margin of 36. A column of 10 gives a
+    # one-hit num of 200, under 2^8, and columns of 10 and 100 give amplitude numerators
+    # far under 2^15. Thresholds written after the control word leave the flag set. Eight
+    # copies of each cluster follow the writes, so that every engine serves one.
+    case.send(control_packet(100))
+    case.send(model.config_packet(model.TARGET_REGISTERS, 0, thresholds))
+    trial = copy.copy(case.unit.config)
+    pair = model_cluster([[10, 0, 7, 0] + [0] * 12], 4, 128, 128)
+    splits = []
+    for margin in (100, 36):
+        trial.margin = margin
+        splits.append(model.field(model.search_cluster(pair, trial)[0], 1, 1))
+    if splits != [0, 1]:
+        raise RuntimeError("review_fit: margin bit 6 does not move the faint pair")
+    for columns in ([10, 0, 7, 0], [0, 10, 0, 0], [0, 100, 0, 0]):
+        for _ in range(8):
+            case.cluster([columns + [0] * 12], 4, angle(2), angle(2))
     return case
 
 
@@ -912,9 +931,9 @@ def config():
         case.realistic(triple=0.2)
 
     # Residuals right at the cut. Each threshold is the lowest that passes its
-    # cluster and has bit 3 set, so a threshold 8 lower flags it. Eight copies
-    # follow the register write, which waits for every credit, so every engine
-    # gets one.
+    # cluster and has bit 3 set, so a threshold 8 lower flags it. The axis energy
+    # has bit 6 clear, so an energy 64 higher flags it too. Eight copies follow
+    # the register write, which waits for every credit, so every engine gets one.
     thresholds = default_thresholds()
     edges = []
     for axis, split, rows, cols in ((X, 1, 8, 16), (Y, 0, 2, 10)):
@@ -933,7 +952,9 @@ def config():
             if found is None:
                 continue
             threshold, header = found
-            if threshold & 8 and model.field(header, 1 - axis, 1 - axis) == split:
+            energy = sum(value * value for value in model.profiles(cluster)[axis])
+            if (threshold & 8 and not energy & 64
+                    and model.field(header, 1 - axis, 1 - axis) == split):
                 break
         thresholds[axis << 4 | model.axis_bin(cluster, axis)] = threshold
         edges.append((pixels, cols, angle_x, angle_y))
