@@ -232,6 +232,17 @@ csu_engine-gate: $(ENGINE)/place.odb
 	@GATE_BLOCK=csu_engine $(PNR_RUN) flow/common/gate.tcl > $(ENGINE)/gate.log 2>&1; rc=$$?; \
 	  grep "^GATE" $(ENGINE)/gate.log; exit $$rc
 
+# SIGN-OFF OF EVERY LEVEL
+# Rebuilds both levels to GDS from the committed files, runs the whole
+# sign-off of each and the project's own checks, and fails if any of them
+# fails. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	@failed=0; for target in csu_engine-signoff csu_engine-equiv balaton_csu-signoff \
+	  xcheck xcheck-netlist scan-sim flat-timing clock-slew; do \
+	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; failed=1; }; \
+	done; exit $$failed
+
 # CONTINUOUS INTEGRATION
 # scripts/ci.sh runs the steps below in turn, past any failure, and counts them.
 .PHONY: ci ci-tools ci-model ci-function-top ci-function-engine ci-flow ci-equiv ci-early-engine ci-early-top ci-checks
@@ -245,10 +256,10 @@ ci-model:
 	python3 -m unittest discover -s model -t .
 
 ci-function-top:
-	signoff run signoff/balaton_csu.toml --only lock,design,bench,mutants,goals --out $(BUILD)/ci/balaton_csu.function
+	signoff run signoff/balaton_csu.toml --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/ci/balaton_csu.function
 
 ci-function-engine:
-	signoff run signoff/csu_engine.toml --only lock,design,bench,mutants,goals --out $(BUILD)/ci/csu_engine.function
+	signoff run signoff/csu_engine.toml --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/ci/csu_engine.function
 
 ci-flow: csu_engine-gate
 

@@ -59,7 +59,7 @@ First round
      - Scan ports are not registered. ``scan_en`` is a buffered tree, set to 0
        by case analysis in ``func`` and timed in ``shift``.
      - Scan shift simulation through all 18 chains with a capture cycle, on
-       the final netlists (not built yet)
+       the final netlists (``make scan-sim``)
    * - R5
      - Registers behind clock gates miss the synchronous reset, so the control
        word keeps its power-up value and gated state stays unknown in
@@ -67,7 +67,8 @@ First round
      - serious
      - Reset is ORed into every functional gate enable. The minimum reset
        length counts the gate's latch.
-     - Bench run reset_min; four-state reset simulation (not built yet)
+     - Bench run reset_min; four-state reset simulation of the RTL and the
+       netlists (``make xcheck``, ``make xcheck-netlist``)
    * - R6
      - Clusters before configuration let SRAM contents of unknown value reach
        num, det and the compare, so record length and the merger lock go
@@ -76,13 +77,15 @@ First round
      - Configured flag, cleared by reset, set by the control-word write.
        Unconfigured clusters are answered from control state alone.
      - Bench runs unconfigured and reset_mid (reset in mid-configuration, then
-       clusters, then reload); four-state simulation (not built yet)
+       clusters, then reload); four-state simulation with clusters before
+       configuration (``make xcheck``)
    * - R7
      - About 400 um of unbuffered trunk to each engine clock pin gives 90 to
        330 ps of slew against 60 ps.
      - serious
      - The row channel holds the trunk's buffers, bus repeaters and taps.
-     - Top clock tree run with slew at every engine clock pin (not built yet)
+     - Top clock tree run; clock slew at every pin of the tree at every corner
+       (``make clock-slew``)
    * - R8
      - Two mantissa multiplies, a compare and the select do not fit one cycle
        at SS, and quarter-pixel ranking needs about 16-bit mantissas.
@@ -98,7 +101,8 @@ First round
      - serious
      - Bumps modelled as 16 um pads on a 40 um grid per rail, fed along the
        M9 straps under each pad.
-     - Top and engine IR runs (not built yet)
+     - IR check of the engine and of the top in their sign-off runs, with
+       the pads as sources at the top
    * - R10
      - 5 to 7 lanes give fractional cycles per hypothesis.
      - minor
