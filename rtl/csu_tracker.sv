@@ -1018,13 +1018,22 @@ module csu_tracker
   logic [14:0] address_id;
   logic [14:0] select_id;
 
+  // The checks below start at the first reset: from a random power-up state the
+  // pipeline holds values that no address produced. This flag feeds only them.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   assign address_id = {address_valid, address_track, address_op.pos1, address_op.pos2};
   assign select_id = {select_valid, select_track, select_fit.pos1, select_fit.pos2};
 
   // A hypothesis reaches the compare stage exactly ADDRESS_TO_SELECT cycles after its
   // address, and its best update is read by the next address one cycle later.
   loop_latency : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !reset_seen)
     select_valid |-> (ADDRESS_TO_SELECT + 2 <= LOOP_LIMIT)
                      && $past($past(address_id, ADDRESS_TO_SELECT - 6), 6) == select_id
   );
@@ -1032,7 +1041,7 @@ module csu_tracker
   // The bests are updated one cycle after the compare stage, exactly as a full compare against
   // the best held at that time would decide, and the other tracks keep their own.
   compare_one_cycle : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !reset_seen)
     select_valid |=> image_valid == $past(expected_valid) && image_masked == $past(expected_masked)
   );
 
