@@ -11,10 +11,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # MESH GEOMETRY
 # Each rail's M9 straps repeat at the mesh pitch, with the other rail's
 # straps half a pitch away. The bumps sit on a grid of five mesh pitches per
-# rail, so every 16 um pad lies over two straps of its own rail. M8 centres
-# a VDD strap on the row channel with a VSS strap on either side, so that the
-# trunk and repeater rows there reach the mesh, and no M8 strap edge meets the
-# ends of the engines' M5 straps, which would give slivers of vias.
+# rail, so every 16 um pad lies over two straps of its own rail.
+#
+# M8 runs in narrow straps at a close pitch. An M6 shape may be no taller than
+# 640 nm, so a via stack from M5 can have no more cuts than a 0.6 um M8 strap
+# holds, and many such straps give each engine strap a stack every 1.6 um per
+# rail. The drop from the bumps to the engine pins then stays within the
+# top's share. A VDD strap is centred on the row channel, so that the trunk
+# and repeater rows there reach the mesh.
 set core [$db_block getCoreArea]
 set core_west [um [$core xMin]]
 set core_south [um [$core yMin]]
@@ -25,17 +29,20 @@ set half_pitch [expr {$mesh_pitch / 2}]
 set vdd_x [expr {$bump_origin + $half_pitch}]
 set m9_offset [expr {fmod($vdd_x - $core_west, $mesh_pitch)}]
 set vdd_y $channel_middle
-set m8_offset [expr {fmod($vdd_y - $core_south, $mesh_pitch)}]
+set m8_offset [expr {fmod($vdd_y - $core_south, $strap_m8_pitch)}]
+set m8_spacing [expr {$strap_m8_pitch / 2 - $strap_m8_width}]
 set mesh_spacing [expr {$half_pitch - $mesh_width}]
 
 # TOP GRID
-# Followpins and M5 straps serve the columns and the row channel. The M8 and
-# M9 mesh spans the die and is fed at the bumps on M9.
+# Followpins and M5 straps serve the columns and the row channel. The M5
+# straps stand at half the engines' pitch, because the thin rails drop most
+# of a column's voltage on the way to them. The M8 and M9 mesh spans the die
+# and is fed at the bumps on M9.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width $strap_m8_width -spacing $m8_spacing -pitch $strap_m8_pitch \
   -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset $m9_offset -starts_with POWER
@@ -43,8 +50,6 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # The default cut pitch on V6 leaves 34 nm between cuts where the rules ask
 # for 45, and on V8 breaks the via rules of the GDS, so both are widened.
-# M6 is a horizontal layer no taller than 640 nm, so the stacks from M5 to
-# the 1.6 um M8 straps keep to six rows of cuts.
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

@@ -22,9 +22,12 @@ set column_gap 1.08               ;# column edge to the engines beside it
 set east_units {u_merger}
 
 # POWER GRID
-set mesh_pitch 8.0                ;# M8 and M9, per rail
-set mesh_width 1.6
-set stack_rows 6                  ;# cut rows of the via stacks from M5 to M8
+set strap_pitch 2.7               ;# M5, per rail, in the columns and channel
+set strap_m8_pitch 1.6            ;# M8, per rail
+set strap_m8_width 0.6
+set stack_rows 7                  ;# cut rows of the via stacks from M5 to M8
+set mesh_pitch 8.0                ;# M9, per rail
+set mesh_width 1.98
 set bump_pitch 40.0               ;# per rail, VSS offset by half in x and y
 set bump_size 16.0
 set bump_origin 20.0              ;# first VDD bump centre, x and y
