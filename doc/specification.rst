@@ -497,7 +497,7 @@ accumulate (2), solver (4), look-ahead cross-products (2), compare and select
 (1), best update and next address (1), 15 in all. At 4 lanes the accumulate
 takes two more cycles, so the other stages must fit in 12.
 
-The compare must finish in one cycle (requirement 10), and two 16-bit
+The compare must finish in one cycle, and two 16-bit
 products, their alignment and a compare do not fit in 943 ps. The tracker
 therefore forms the cross-products of each hypothesis against the best of its
 track as it stood three hypotheses earlier and against every hypothesis of the
