@@ -1,14 +1,17 @@
 Top: first full sign-off and the gate-level fix
 ===============================================
 
-The routed top (the flow of commit b01f235, the RTL and cases of commit
-ea0e744, the engine's routed views) went through the whole sign-off run in
-both modes. Every timing, electrical, layout and deck check passed:
+The routed top (the flow of commit b01f235 with M8 straps every 1.6 um, the
+RTL and cases of commit ea0e744, the engine's routed views) went through the
+whole sign-off run in both modes. Every timing, electrical, layout and deck
+check passed, but its IR check counted no engine power, so its pass does not
+stand (``runs/top_clock_route_signoff.rst`` gives the grid trials with the
+engines' power):
 
 .. code-block:: text
 
    PASS  slack        setup +82.9 ps (func, SS), hold +7.2 ps
-   PASS  ir           0.72% (at most 1.75)
+   PASS  ir           0.72% (at most 1.75), with no engine power counted
    PASS  drc          0 markers beyond the rules that stock blocks break
    PASS  mutants      30 of 30 all, 19 of 20 control
    FAIL  gatesim      synth/test=workload fail fails from seed1, seed2, seed3, ones:

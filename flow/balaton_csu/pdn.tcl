@@ -15,10 +15,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #
 # M8 runs in narrow straps at a close pitch. An M6 shape may be no taller than
 # 640 nm, so a via stack from M5 can have no more cuts than a 0.6 um M8 strap
-# holds, and many such straps give each engine strap a stack every 1.6 um per
-# rail. The drop from the bumps to the engine pins then stays within the
-# top's share. A VDD strap is centred on the row channel, so that the trunk
-# and repeater rows there reach the mesh.
+# holds, and the close pitch gives each engine strap a stack every 2.4 um per
+# rail. A closer pitch lowers the drop to the engine pins further, but its
+# stacks leave too few M6 tracks for the buses over the engines. A VDD strap
+# is centred on the row channel, so that the trunk and repeater rows there
+# reach the mesh.
 set core [$db_block getCoreArea]
 set core_west [um [$core xMin]]
 set core_south [um [$core yMin]]

@@ -23,7 +23,7 @@ set east_units {u_merger}
 
 # POWER GRID
 set strap_pitch 2.7               ;# M5, per rail, in the columns and channel
-set strap_m8_pitch 1.6            ;# M8, per rail
+set strap_m8_pitch 2.4            ;# M8, per rail
 set strap_m8_width 0.6
 set stack_rows 7                  ;# cut rows of the via stacks from M5 to M8
 set mesh_pitch 8.0                ;# M9, per rail
