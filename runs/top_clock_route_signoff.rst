@@ -39,7 +39,8 @@ tree builder and repair.
 
 After extraction the eight engine clock pins are reached between 259.0 and
 266.0 ps at SS, with a slew of 13.2 to 14.0 ps. The 7 ps lie between the west
-and the east half, whose arms the router took on different layers.
+and the east half. Both halves run on M4 and both pairs mostly on M6, so the
+routed lengths do not explain them; we did not trace them further.
 
 The top registers hang on two feeds from the centre buffer, one to each end
 of the channel, and the tree builder builds a tree below each feed's last
@@ -139,7 +140,18 @@ Below 2.4 um the router left markers, so the grid now has 0.6 um M8 straps
 every 2.4 um per rail, M9 straps of 1.98 um every 8 um per rail, and top M5
 straps at 2.7 um in the columns and the channel. The drop also moves with the
 place of the nearest M8 strap against the middle of the engine straps, which
-is where the check feeds the current, not where the engine draws it.
+is where the check feeds the current, not where the engine draws it: at
+2.4 um the nearest VSS strap lies 0.15 um from that middle and the nearest
+VDD strap 1.05 um, which is why VDD fails and VSS passes. The whole run gave:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 971 s
+           fail drop/VDD: 1.9079 % (at most 1.75), 13.4 mV at u_engine1 (214.68, 195.21)
+
+The engine's own run feeds the engine at the points where the top's stacks
+land and counts the drop along its straps from there (0.45%). The top's
+check counts part of that strap drop again, from the middle of each strap.
 
 Sign-off
 --------
@@ -163,5 +175,50 @@ Sign-off
      - +82.9
      - +7.2
      - 0
-     - 0.5% without engine power
+     - 0.72% without engine power
      - gatesim, levels
+   * - Third, 0.6 um M8 every 2.4 um, engine power
+     - +88.7
+     - +9.8
+     - 0
+     - VDD 1.91%, VSS 1.64%
+     - ir (levels open)
+
+In the third run every timing, electrical, layout, logic and deck check
+passed. Setup is worst from ``out_ready`` into the merger's spare word
+(+88.7 ps, func SS) and hold on a scan path in the merger at FF (+9.8 ps).
+The registers on port paths lie within 26.5 ps of the mean clock arrival
+(limit 47.2 ps), and the worst register clock pin slew at TT is 23.7 ps. The
+power of the workload is 350.2 mW, of which the engines' given figure is
+342.1 mW. The gate-level runs passed once the tracker's assertions started at
+the first reset. The levels check stays open, because the engine's last run
+on its current GDS is a partial one.
+
+The project's own checks ran on the same layout and the engine's final
+database, with their outputs in a scratch folder:
+
+.. code-block:: text
+
+   func   SS  setup     21.6 ps (TNS        0.0)  hold     22.6 ps (TNS        0.0)  clock arrival 470.9 to 524.6 ps
+   func   FF  setup    254.9 ps (TNS        0.0)  hold      9.3 ps (TNS        0.0)  clock arrival 287.3 to 326.4 ps
+   slew: top        worst    35.2 ps at clkbuf_leaf_37_clk_east/A      (func, TT, limit 60 ps)
+   XCHECK PASS: 1782 cycles checked of 1790
+   SCAN PASS after 7759 cycles
+
+Timed flat across both levels, the top registers arrive at 492.5 ps on
+average at SS and the engines' registers at 487.9 to 495.1 ps, so the
+balance holds after extraction.
+
+Open
+----
+
+- IR drop on VDD, 1.91% against 1.75% (``signoff/pending``).
+- The levels check, until the engine's whole run passes on its current GDS
+  and RTL.
+- The router's repair added 4,471 buffers on the global routes for nets into
+  and over the engines, which no limit asks for; they fit, but crowd the row
+  channel.
+- The trunk was balanced with estimated parasitics at SS only. The other
+  corners were judged by the whole runs and the flat timing, not tuned.
+- The DRC deck ran on 307 of the 1,534 windows of the die, as the sign-off
+  samples them.

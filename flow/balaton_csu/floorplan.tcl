@@ -78,7 +78,7 @@ foreach side {west east} {
   dict set column_width $side [snap_up $width $site_width]
 }
 
-set array_west [snap_up [expr {$west + [dict get $column_width west] + $column_gap}] [expr {9 * $track_pitch}]]
+set array_west [snap_up [expr {$west + [dict get $column_width west] + $column_gap}] [expr {9 * $track_pitch}]]   ;# on tracks and sites
 set array_width [expr {4 * $engine_width + 3 * $column_channel}]
 set array_east [expr {$array_west + $array_width}]
 set east_column [snap_up [expr {$array_east + $column_gap}] $site_width]
