@@ -75,7 +75,7 @@ Power
 The block's supplies are ``VDD`` and ``VSS``, on an M8 and M9 mesh over the
 whole die. The top grid joins the engines' M5 straps and the top logic columns
 through via stacks. The static IR-drop budget of 2.5% per rail is shared as
-1.75% in the top grid, from the bumps to the engine pins, and 0.75% inside
+2.0% in the top grid, from the bumps to the engine pins, and 0.5% inside
 each engine. The top's IR figure assumes bumps of 16 um on a 40 um grid per
 rail, VDD and VSS offset by 20 um, so a chip whose bump plan differs must
 rerun the top IR analysis. SRAM power in that analysis is an estimate of 4 mW

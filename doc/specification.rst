@@ -642,8 +642,8 @@ Power
 The engine grid has M1 and M2 followpins and M5 straps that also cross the
 SRAMs' M4 supply pins; the engine's supply pins are on M5. The top grid is an
 M8 and M9 mesh with via stacks down to the engines' M5 straps and to the top
-columns. Static IR drop is limited to 2.5% per rail, shared as 1.75% in the
-top grid (bumps to engine pins) and 0.75% in the engine (pins to cells). The
+columns. Static IR drop is limited to 2.5% per rail, shared as 2.0% in the
+top grid (bumps to engine pins) and 0.5% in the engine (pins to cells). The
 top is fed at bumps on M9, modelled as 16 um pads on a 40 um grid per rail
 with VDD and VSS offset by 20 um; this pad model is an assumption. For IR
 analysis each 256x64 SRAM draws 4 mW and each 128x64 2 mW, both estimates.

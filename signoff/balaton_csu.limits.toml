@@ -5,8 +5,8 @@ kit = "asap7"
 cells = 26000
 
 [limits]
-# 2.5% per rail shared between levels: 1.75% in the top grid, 0.75% inside each partition.
-ir_drop_pct = 1.75
+# 2.5% per rail shared between levels: 2.0% in the top grid, 0.5% inside each partition.
+ir_drop_pct = 2.0
 
 [[timing.clock]]
 name = "clk"
@@ -51,3 +51,8 @@ max = 160
 figure = "engine_cycles_lane_product"
 value = "bench_engine_cycles * bench_lanes"
 max = 1280
+
+# Outline fixed at RTL freeze: 586.656 x 257.580 um. It never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 151111

@@ -106,6 +106,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # VSS offset by 20 um in x and y from VDD. This pad model is an assumption
 # of the specification. Each pad is given as points every 4 um along the two
 # M9 straps of its rail under it (make balaton_csu-bumps prints the list).
+# The top grid's share of the 2.5% drop per rail is 2.0%, from the bumps to
+# the engine pins; each engine keeps 0.5% inside.
 [power]
 # Each engine draws what its own sign-off run measured at the typical corner
 # on its workload (42.76 mW, SRAMs at the specification's estimates). The

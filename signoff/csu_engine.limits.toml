@@ -5,8 +5,8 @@ kit = "asap7"
 cells = 52000
 
 [limits]
-# 2.5% per rail shared between levels: 0.75% inside the partition, 1.75% in the top grid.
-ir_drop_pct = 0.75
+# 2.5% per rail shared between levels: 0.5% inside the partition, 2.0% in the top grid.
+ir_drop_pct = 0.5
 
 [[timing.clock]]
 name = "clk"
@@ -32,3 +32,8 @@ macro_mw = { fakeram_256x64 = 4.0, fakeram7_128x64 = 2.0 }
 figure = "engine_cycles_lane_product"
 value = "bench_engine_cycles * bench_lanes"
 max = 1280
+
+# Outline fixed at RTL freeze: 128.952 x 122.580 um. It never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 15807
