@@ -1,5 +1,6 @@
 source flow/balaton_csu/setup.tcl
 source flow/balaton_csu/fences.tcl
+source flow/common/scan.tcl
 open_stage place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set db_block [ord::get_db_block]
@@ -229,6 +230,13 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 leave_scan_enable_free
 set_propagated_clock [all_clocks]
+
+# CHAIN ORDER
+# The chains are laid again along the tree, so that no hop launches from a
+# flop that the clock reaches well before the next one.
+estimate_parasitics -placement
+set chain_tolerance 2.0        ;# ps of later arrival allowed from leaf to leaf
+order_chains_by_clock {16 17} $chain_tolerance
 
 # TIMING REPAIR
 estimate_parasitics -placement

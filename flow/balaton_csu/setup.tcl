@@ -41,12 +41,12 @@ set tree_cells {BUFx4f_ASAP7_75t_ BUFx6f_ASAP7_75t_ BUFx8_ASAP7_75t_ BUFx12f_ASA
 set pad_cell BUFx2_ASAP7_75t_
 set trunk_span 70.0               ;# longest trunk wire between buffers, um
 set max_pads 60
-set hold_margin 10
+set hold_margin 15
 
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
-set route_hold_margin 5
+set route_hold_margin 12
 
 source flow/common/setup.tcl

@@ -105,3 +105,151 @@ proc stitch_scan_chains {chains column_width} {
     puts "stitch_scan_chains: chain $chain holds [llength $order] flops"
   }
 }
+
+# CHAIN ORDER AFTER THE TREE
+# A chain hop has no logic, so its hold slack is the launching flop's
+# clock-to-output less the skew to the next flop. Once the tree is built,
+# every chain is laid again leaf by leaf: the flops of one leaf net follow
+# each other by distance, and the next leaf is the nearest one that the clock
+# reaches no later than the leaf before, within the given tolerance. Each
+# chain keeps its flops, its ports and its length.
+proc is_repeater {inst} {
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+
+# The next scan flop or the scan_out port that a chain net reaches through
+# buffers and inverter pairs, which timing repair may have put on it.
+proc chain_successor {net} {
+  set pending [list [list $net 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {!$inverted && [$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { return [list port $bterm] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {!$inverted && [[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
+      if {[is_repeater $inst]} {
+        set flips [string match INV* [[$inst getMaster] getName]]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] [expr {$inverted ^ $flips}]]
+          }
+        }
+      }
+    }
+  }
+  return {}
+}
+
+proc order_chains_by_clock {chains tolerance} {
+  set block [ord::get_db_block]
+  foreach chain $chains {
+    set flops {}
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while {1} {
+      set next [chain_successor $net]
+      if {[llength $next] == 0} { error "order_chains_by_clock: chain $chain breaks after [llength $flops] flops" }
+      lassign $next kind object
+      if {$kind eq "port"} break
+      lappend flops $object
+      set net [[$object findITerm QN] getNet]
+    }
+    set first_net [[[lindex $flops 0] findITerm SI] getNet]
+
+    # Leaves and their arrival
+    set leaves [dict create]
+    foreach inst $flops {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set arrival [dict create]
+    dict for {leaf members} $leaves {
+      set sum 0.0
+      foreach inst $members {
+        set sum [expr {$sum + [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]}]
+      }
+      dict set arrival $leaf [expr {$sum / [llength $members]}]
+    }
+
+    # Walk from the leaf nearest the chain's input
+    lassign [[[lindex $flops 0] findITerm SI] getAvgXY] found x y
+    set order {}
+    set last_arrival Inf
+    while {[dict size $leaves] > 0} {
+      set best ""
+      set best_distance Inf
+      set best_late ""
+      set best_late_arrival Inf
+      dict for {leaf members} $leaves {
+        set distance Inf
+        foreach inst $members {
+          lassign [$inst getLocation] fx fy
+          set distance [expr {min($distance, abs($fx - $x) + abs($fy - $y))}]
+        }
+        if {[dict get $arrival $leaf] <= $last_arrival + $tolerance} {
+          if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
+        } elseif {[dict get $arrival $leaf] < $best_late_arrival} {
+          set best_late $leaf
+          set best_late_arrival [dict get $arrival $leaf]
+        }
+      }
+      if {$best eq ""} { set best $best_late }
+      set members [dict get $leaves $best]
+      dict unset leaves $best
+      set last_arrival [dict get $arrival $best]
+      while {[llength $members] > 0} {
+        set nearest 0
+        set nearest_distance Inf
+        for {set index 0} {$index < [llength $members]} {incr index} {
+          lassign [[lindex $members $index] getLocation] fx fy
+          set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+          if {$distance < $nearest_distance} { set nearest $index; set nearest_distance $distance }
+        }
+        set inst [lindex $members $nearest]
+        set members [lreplace $members $nearest $nearest]
+        lappend order $inst
+        lassign [$inst getLocation] x y
+      }
+    }
+    if {[llength $order] > 1 && [is_sync_first_stage [lindex $order end]]} {
+      set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+    }
+
+    # Stitch again
+    set old_nets {}
+    foreach inst $flops {
+      set si [$inst findITerm SI]
+      lappend old_nets [$si getNet]
+      $si disconnect
+    }
+    set previous $first_net
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tail [[[lindex $flops end] findITerm QN] getNet]
+    set moved 0
+    if {[$scan_out getNet] eq $tail} {
+      $scan_out disconnect
+      $scan_out connect $previous
+      set moved 1
+    }
+    foreach iterm [$tail getITerms] {
+      if {$moved || [$iterm isOutputSignal] || ![is_repeater [$iterm getInst]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        if {[lindex [chain_successor [$output getNet]] 0] eq "port"} {
+          $iterm disconnect
+          $iterm connect $previous
+          set moved 1
+        }
+      }
+    }
+    if {!$moved} { error "order_chains_by_clock: chain $chain, no path from its last flop to scan_out\[$chain\]" }
+    foreach net [lsort -unique $old_nets] { sweep_dead_driver $net }
+    puts "order_chains_by_clock: chain $chain, [llength $order] flops on [dict size $arrival] leaves"
+  }
+}

@@ -1,4 +1,5 @@
 source flow/csu_engine/setup.tcl
+source flow/common/scan.tcl
 open_stage place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set db_block [ord::get_db_block]
@@ -106,6 +107,13 @@ read_sdc $sdc_file
 leave_scan_enable_free
 set_propagated_clock [all_clocks]
 
+# CHAIN ORDER
+# The chains are laid again along the tree, so that no hop launches from a
+# flop that the clock reaches well before the next one.
+estimate_parasitics -placement
+set chain_tolerance 2.0        ;# ps of later arrival allowed from leaf to leaf
+order_chains_by_clock {0 1} $chain_tolerance
+
 # TIMING REPAIR
 # The SRAM inputs need about 50 ps of hold at every corner, which the
 # libraries give. The margin covers the step from estimated to extracted
@@ -113,7 +121,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
 

@@ -14,7 +14,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+
+# A block's hold reads 4 to 6 ps worse in flat timing than alone, and an
+# ECO re-times every instance, so repair keeps 12 ps in hand.
+repair_timing -hold -hold_margin 12
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
