@@ -192,7 +192,9 @@ Cluster header
 Map beats follow, one per row, row 0 first. The pixel of column c sits in
 ``in_data[8c+7:8c]``, as an 8-bit charge. Pixels in columns at or beyond
 ``cols`` are ignored by the search and returned as received in a flagged
-record. ``in_last`` must be set on map beat ``rows`` and on no other beat.
+record. While the saturation flag is set, pixels of charge 255 are also left
+out of the search, and they too are returned as received. ``in_last`` must be
+set on map beat ``rows`` and on no other beat.
 
 Configuration header
 ~~~~~~~~~~~~~~~~~~~~
@@ -242,7 +244,8 @@ is still written. Every write goes to all eight engines at once.
    * - norm table
      - 128
      - {axis, bin[3:0], shift[1:0]}
-     - bits 19:0 the squared norm N of that template, 63:20 reserved
+     - bits 19:0 the squared norm N of that template, 47:20 the second
+       threshold S (used in the words of shift 0), 63:48 reserved
    * - engine registers
      - 33
      - see Engine registers
@@ -252,6 +255,12 @@ is still written. Every write goes to all eight engines at once.
 SRAM copies of every engine are written by each template write. The engine
 uses N as written. The cluster builder must write the exact sum of squares of
 the template's 16 samples, or hypotheses are ranked with a wrong norm.
+
+S is the largest residual that passes the second cut on its axis and bin, in
+the units of the thresholds. Only the word of shift 0 of each axis and bin
+is used, and S in the words of shifts 1 to 3 is ignored. S = 0 turns the
+second cut off, so the axis is then cut by its threshold alone. How the two
+cuts combine is given in the specification, section Change after closure.
 
 Engine registers
 ~~~~~~~~~~~~~~~~
@@ -276,14 +285,24 @@ Engine registers
      - margin M that a two-hit fit must gain over a one-hit fit
    * - 32
      - control
-     - 63:16
+     - 16
+     - 0
+     - saturation flag, which leaves pixels of charge 255 out of both profiles
+   * - 32
+     - control
+     - 63:17
      - 0
      - reserved
 
 Writing the control word sets every engine's configured flag. Reset and a
 configuration packet with a framing error clear it. The flag cannot be read
 back. Until it is set, clusters are answered with status unconfigured and are
-not searched.
+not searched. A framing error leaves the thresholds, the margin and the
+saturation flag as they were written.
+
+The frozen design, before the change after closure, ignores bit 16 of the
+control word and bits 63:20 of the norm words as reserved bits. A builder
+that writes them as 0 gets the same records from both.
 
 Writing a configuration packet is complete only when it ends with a write to
 the control word, so the builder sends templates, norm table and thresholds
@@ -364,7 +383,9 @@ Record header
 The tag counts every packet that gives a record, from 0 after reset, and wraps
 at 65,536. For a malformed packet, module and origin are taken from bits 59:31
 of its header beat whatever the type. Cycles, x_split and y_split are set for
-status hits and flagged, and are 0 for every other status.
+status hits and flagged, and are 0 for every other status. They are also 0
+for a flagged cluster that was not searched because all its charge was at
+full scale.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +397,8 @@ status hits and flagged, and are 0 for every other status.
      - hits
      - one hit word if neither axis is split, else two
    * - 1
-     - flagged: the residual cut failed
+     - flagged: the residual cut failed, or the saturation flag is set and
+       every pixel inside rows and cols is 0 or 255, with at least one at 255
      - 2 * rows map words
    * - 2
      - unconfigured
@@ -438,11 +460,12 @@ Reset
 
 The minimum reset is ``rst_n`` low for 8 rising edges of ``clk``. A shorter
 pulse may leave part of the unit in reset. Reset clears every engine's
-configured flag, thresholds and control word, the credits, queues and records
-in flight, the tag counter and the output buffer. Template store and norm
-table keep their contents, but they count as invalid until a configuration
-ends with a control word, so the whole configuration is reloaded after every
-reset and after every scan test.
+configured flag, thresholds and control word (margin and saturation flag), the
+credits, queues and records in flight, the tag counter and the output buffer.
+Template store and norm table keep their contents, the second thresholds
+included, but they count as invalid until a configuration ends with a control
+word, so the whole configuration is reloaded after every reset and after every
+scan test.
 
 During reset and until the engines have left it, ``in_ready`` and
 ``out_valid`` are low. ``in_ready`` first rises no earlier than 6 cycles after

@@ -274,7 +274,8 @@ Memories
      - {axis, bin, shift, half}
    * - ``u_norm``
      - ``fakeram7_128x64``
-     - Squared norm N of each profile (20 bits, exact) and reserved fields
+     - Squared norm N of each profile (20 bits, exact), the second threshold
+       of Change after closure and reserved fields
      - {axis, bin, shift}
    * - ``u_map``
      - ``fakeram_256x64``
@@ -300,9 +301,13 @@ beyond L count as 0):
 - row profile P_y[r] = sum over c of q[r][c], 8 samples of 12 bits;
 - energies E_x = sum of P_x[c]^2 and E_y = sum of P_y[r]^2, 27 bits each.
 
-A cluster with E_x = 0 is not searched and gets status zero charge. A cluster
-that arrives while the configured flag is clear gets status unconfigured and
-is not searched; the flag is sampled when its header word arrives.
+When the saturation flag of Change after closure is set, pixels of charge 255
+count as 0 in these sums.
+
+A cluster with E_x = 0 is not searched and gets status zero charge, unless
+the saturation flag removed its charge (Change after closure). A cluster that
+arrives while the configured flag is clear gets status unconfigured and is
+not searched; the flag is sampled when its header word arrives.
 
 Bins
 ~~~~
@@ -511,16 +516,17 @@ Residual cut and record
 
 The result unit makes the choice of step 7 and the cut, both at the wide
 width, with one shared multiplier. For each axis, with T the threshold of its
-axis and bin and its chosen best, V = E - T for two hits and V = E - T + M for
-one hit (num carries M there). The axis passes when V <= 0 or when
+axis and bin (T' of Change after closure once the second threshold is in) and
+its chosen best, V = E - T for two hits and V = E - T + M for one hit (num
+carries M there). The axis passes when V <= 0 or when
 
   m(V) * m_det * 2^(e(V) + e_det) <= m_num * 2^(e_num),
 
 with V, num and det normalized at the wide width (V needs no truncation). The
 cluster is flagged when either axis fails or has no result. A flagged
 cluster's record carries its map read back from ``u_map``. The status of a job
-is decided in this order: malformed, unconfigured, zero charge, then the
-search.
+is decided in this order: malformed, unconfigured, zero charge (or full scale
+only, see Change after closure), then the search.
 
 Otherwise the record holds the hits. With x1 < x2 the column positions and
 y1 < y2 the row positions of the two-hit axes:
@@ -544,10 +550,11 @@ with x = 4 * origin_col + p_x and y = 4 * origin_row + p_y.
 Engine registers and configured flag
 ------------------------------------
 
-``csu_engine_regs`` holds 32 thresholds of 28 bits, the 16-bit margin and the
-configured flag. Their clock gate opens only on a write to them, and reset is
-ORed into its enable so that reset clears them. The flag is set by the write to
-the control word, and cleared by reset and by ``cfg_sel`` = 3. A cluster is
+``csu_engine_regs`` holds 32 thresholds of 28 bits, the 16-bit margin, the
+saturation flag of Change after closure and the configured flag. Their clock
+gate opens only on a write to them, and reset is ORed into its enable so that
+reset clears them. The configured flag is set by the write to the control
+word, and cleared by reset and by ``cfg_sel`` = 3. A cluster is
 marked unconfigured from the flag alone, so template and norm contents of
 unknown value never reach the search control or the record length.
 
@@ -657,8 +664,141 @@ timing needs it, and stays at or under 32% of cells at each level.
 Change after closure
 --------------------
 
-The saturation flag will take bit 16 of the control word and the second
-threshold a reserved field of the norm words, which configuration already
-writes, so the change adds no table of flops. It touches ``csu_projection``
-(full-scale pixels leave both profiles), one control bit in ``csu_engine_regs``
-and the residual cut in ``csu_result`` beside ``u_norm``.
+After closure, physics asked for two more settings: a saturation flag, which
+leaves pixels at full scale out of the fit, and a second residual threshold
+that follows the angle-and-size bin of each axis. Both take fields that the
+frozen design reserves (bit 16 of the control word and bits 47:20 of the norm
+words), so the existing configuration packets load them. No packet type,
+port, memory or register table is added.
+
+The frozen design ignores both fields. It stays buildable from its own RTL,
+and the change is applied to it as an RTL patch and an ECO on the routed
+engine, which the note "Engine ECO: saturation flag and second threshold"
+plans.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+When the saturation flag is set, every pixel of charge 255 inside rows and
+cols counts as 0 in both profiles. With q'[r][c] = 0 where q[r][c] = 255 and
+q'[r][c] = q[r][c] elsewhere, P_x, P_y, E_x and E_y are formed from q' as in
+Profiles. The correlations, fits, amplitudes and the residual cut therefore
+all work on the cluster without its full-scale pixels. When the flag is
+clear, q' = q.
+
+Two steps still see the map as received:
+
+- A flagged record carries the raw map, with its full-scale pixels at 255.
+- The pairing of a cluster that splits on both axes reads the four nearest
+  pixels with their raw charge. The pairing only asks which diagonal holds
+  more charge, and a pixel at full scale holds at least 255. Counting it as 0
+  could reverse the choice where the centre pixel of a hit saturates.
+
+With the flag set, a cluster whose pixels inside rows and cols are all 0 or
+255, with at least one at 255, has E_x = 0 after the mask. It is not
+searched. It gets status flagged with its map, cycles 0 and both split bits
+0. Such a cluster holds real charge that the engine cannot fit, and status
+zero charge would tell the fitter that there was none. A cluster whose pixels
+inside rows and cols are all 0 still gets status zero charge.
+
+A cluster uses the flag of the last control word written before its packet
+arrived. Configuration lands only between clusters, so the flag never changes
+while a cluster is in an engine.
+
+Second threshold
+~~~~~~~~~~~~~~~~
+
+The second threshold S is a 28-bit field of the norm word, in the units of T
+(profile charge squared). Each axis takes S from the norm word of shift 0 of
+its own bin, {axis, bin, 0}. The column cut thus follows the column bin
+(``angle_x`` class and column size class) and the row cut follows the row
+bin, as T does. The field in the words of shifts 1 to 3 is ignored.
+
+An axis passes when it passes the cut of Residual cut and record with T and,
+when S is not 0, also with S. Both cuts compare the same residual with a
+threshold, and a larger threshold never fails a fit that a smaller one
+passes. Passing both is therefore the same as passing one cut with
+
+  T' = min(T, S) when S > 0, and T' = T when S = 0.
+
+The engine runs the cut once, with T' in place of T, so V = E - T' for two
+hits and V = E - T' + M for one hit. The result is exact, and the cut still
+takes one product of the shared multiplier per axis. The decision steps, the
+search stage and the cycles field do not change.
+
+A field value of 0 turns the second cut off. A configuration that writes
+bit 16 of the control word and bits 47:20 of every norm word as 0 gives the
+same records as the frozen design, word for word.
+
+S reaches the cut without a second read of ``u_norm``. The first coarse
+one-hit hypothesis of each axis reads the norm word {axis, bin, 0}. In the
+cycle that its data leaves ``u_norm``, ``csu_result`` compares S with T, read
+from ``csu_engine_regs`` at {axis, bin}, and registers T' for that axis
+(``cut_threshold_x``, ``cut_threshold_y``). Every later shift-0 read of the
+same axis in that cluster carries the same word and loads the same value. The
+next cluster's search starts only after the result unit has captured its
+decision, so T' holds through the decision steps. V is then formed from a
+register instead of a read of the threshold table.
+
+Reset and reload
+~~~~~~~~~~~~~~~~
+
+The saturation flag is a register of ``csu_engine_regs`` and behaves like
+the margin. S is stored in ``u_norm`` and behaves like N. The registered T'
+of each axis is loaded by every search before its cut, so it needs no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Saturation flag
+     - Second threshold S
+   * - Power-up
+     - Unknown until reset
+     - Unknown
+   * - Reset
+     - Cleared
+     - Kept, but invalid until the configuration is reloaded
+   * - Write of the control word
+     - Takes bit 16
+     - Unchanged
+   * - Write of a norm word
+     - Unchanged
+     - Takes bits 47:20 of that word
+   * - Configuration framing error (``cfg_sel`` = 3)
+     - Kept
+     - Kept, with every word written before the error
+   * - Scan test
+     - Undefined
+     - Undefined, as the rest of the norm table
+
+Reset and a framing error clear the configured flag, so no cluster is
+searched with a stale flag or threshold. The builder reloads the whole
+configuration after every reset and every scan test, and that rewrites both
+fields.
+
+Frozen design
+~~~~~~~~~~~~~
+
+Before the change, the engine treats bit 16 of the control word and bits
+63:20 of the norm words as reserved and ignores them. ``csu_engine_regs``
+keeps no bit 16, the projection sums every pixel, and the cut uses T alone. A
+cluster whose pixels are all 0 or 255, with at least one at 255, is searched
+like any other. A builder that has written anything but 0 in those bits must
+write 0 there to keep its results after the change.
+
+Units touched
+~~~~~~~~~~~~~
+
+- ``csu_engine_regs`` gets one register for bit 16, written and reset with
+  the margin.
+- ``csu_projection`` masks full-scale pixels in the map read data before it
+  is registered, and records whether a full-scale pixel lay inside rows and
+  cols, for the status.
+- ``csu_result`` registers T' of each axis beside ``u_norm``, forms the
+  residual from it, and gives the status of a cluster with full-scale pixels
+  only.
+- ``csu_engine`` only gains connections.
+
+The ECO note gives the added registers, the area against the limit of 2% of
+the engine's cell area, and the timing of the compare.
