@@ -6,10 +6,10 @@ TOP := $(BUILD)/balaton_csu
 
 .PHONY: all rebuild synth place early checks FORCE
 .PHONY: csu_engine-synth csu_engine-floorplan csu_engine-pdn csu_engine-place csu_engine-views
-.PHONY: csu_engine-clock csu_engine-route csu_engine-final csu_engine-gds csu_engine-signoff
+.PHONY: csu_engine-clock csu_engine-hold csu_engine-route csu_engine-final csu_engine-gds csu_engine-signoff
 .PHONY: csu_engine-equiv csu_engine-equiv-place
 .PHONY: balaton_csu-synth balaton_csu-floorplan balaton_csu-pdn balaton_csu-place
-.PHONY: balaton_csu-clock balaton_csu-route balaton_csu-final balaton_csu-gds balaton_csu-bumps balaton_csu-signoff
+.PHONY: balaton_csu-clock balaton_csu-hold balaton_csu-route balaton_csu-final balaton_csu-gds balaton_csu-bumps balaton_csu-signoff
 .PHONY: csu_engine-early balaton_csu-early csu_engine-checks balaton_csu-checks
 .PHONY: csu_engine-picture balaton_csu-picture
 
@@ -49,6 +49,7 @@ csu_engine-pdn: $(ENGINE)/pdn.odb
 csu_engine-place: $(ENGINE)/place.odb
 csu_engine-views: $(ENGINE)/views/csu_engine.lef
 csu_engine-clock: $(ENGINE)/clock.odb
+csu_engine-hold: $(ENGINE)/hold.odb
 csu_engine-route: $(ENGINE)/route.odb
 csu_engine-final: $(ENGINE)/final.odb
 csu_engine-gds: $(ENGINE)/final.gds
@@ -72,8 +73,11 @@ $(ENGINE)/place.sum: $(ENGINE)/pdn.odb FORCE
 $(ENGINE)/clock.sum: $(ENGINE)/place.odb FORCE
 	$(call stamp,$(ENGINE)/place.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/clock.tcl $(COMMON))
 
-$(ENGINE)/route.sum: $(ENGINE)/clock.odb FORCE
-	$(call stamp,$(ENGINE)/clock.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/route.tcl $(COMMON))
+$(ENGINE)/hold.sum: $(ENGINE)/clock.odb FORCE
+	$(call stamp,$(ENGINE)/clock.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/hold.tcl $(COMMON))
+
+$(ENGINE)/route.sum: $(ENGINE)/hold.odb FORCE
+	$(call stamp,$(ENGINE)/hold.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/route.tcl $(COMMON))
 
 $(ENGINE)/final.sum: $(ENGINE)/route.odb FORCE
 	$(call stamp,$(ENGINE)/route.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/final.tcl $(COMMON))
@@ -118,9 +122,11 @@ csu_engine-equiv: $(ENGINE)/final.odb
 # The whole run of both modes, from the routed engine. It takes 20 minutes or
 # more and much memory, so nothing else heavy should run beside it.
 SIGNOFF_CORES ?= 4
+# The whole runs renew runs/signoff.csv, which is committed with their figures.
+SIGNOFF_RECORD ?= --record
 
 csu_engine-signoff: $(ENGINE)/final.gds $(ENGINE)/views/csu_engine.lef
-	signoff run signoff/csu_engine.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/csu_engine.full
+	signoff run signoff/csu_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/csu_engine.full
 
 # TOP
 balaton_csu-synth: $(TOP)/synth.v
@@ -128,6 +134,7 @@ balaton_csu-floorplan: $(TOP)/floorplan.odb
 balaton_csu-pdn: $(TOP)/pdn.odb
 balaton_csu-place: $(TOP)/place.odb
 balaton_csu-clock: $(TOP)/clock.odb
+balaton_csu-hold: $(TOP)/hold.odb
 balaton_csu-route: $(TOP)/route.odb
 balaton_csu-final: $(TOP)/final.odb
 balaton_csu-gds: $(TOP)/final.gds
@@ -158,8 +165,11 @@ $(TOP)/place.sum: $(TOP)/pdn.odb FORCE
 $(TOP)/clock.sum: $(TOP)/place.odb FORCE
 	$(call stamp,$(TOP)/place.odb $(ENGINE_VIEWS) constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/clock.tcl flow/balaton_csu/fences.tcl $(COMMON))
 
-$(TOP)/route.sum: $(TOP)/clock.odb FORCE
-	$(call stamp,$(TOP)/clock.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/route.tcl flow/balaton_csu/fences.tcl $(COMMON))
+$(TOP)/hold.sum: $(TOP)/clock.odb FORCE
+	$(call stamp,$(TOP)/clock.odb $(ENGINE_VIEWS) constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/hold.tcl flow/balaton_csu/fences.tcl $(COMMON))
+
+$(TOP)/route.sum: $(TOP)/hold.odb FORCE
+	$(call stamp,$(TOP)/hold.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/route.tcl flow/balaton_csu/fences.tcl $(COMMON))
 
 $(TOP)/final.sum: $(TOP)/route.odb FORCE
 	$(call stamp,$(TOP)/route.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/final.tcl $(COMMON))
@@ -185,7 +195,7 @@ balaton_csu-bumps: $(TOP)/pdn.odb
 # The top's whole run needs the engine's own whole run to have passed, and
 # must not run beside it.
 balaton_csu-signoff: $(TOP)/final.gds
-	signoff run signoff/balaton_csu.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/balaton_csu.full
+	signoff run signoff/balaton_csu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/balaton_csu.full
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed layout, each level in a folder of its own.
@@ -239,7 +249,7 @@ csu_engine-gate: $(ENGINE)/place.odb
 .PHONY: signoff
 signoff:
 	@failed=0; for target in csu_engine-signoff csu_engine-equiv balaton_csu-signoff \
-	  xcheck xcheck-netlist scan-sim flat-timing clock-slew; do \
+	  checks xcheck xcheck-netlist scan-sim flat-timing clock-slew; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; failed=1; }; \
 	done; exit $$failed
 
