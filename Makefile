@@ -6,10 +6,10 @@ TOP := $(BUILD)/balaton_csu
 
 .PHONY: all rebuild synth place early checks FORCE
 .PHONY: csu_engine-synth csu_engine-floorplan csu_engine-pdn csu_engine-place csu_engine-views
-.PHONY: csu_engine-clock csu_engine-hold csu_engine-route csu_engine-final csu_engine-gds csu_engine-signoff
+.PHONY: csu_engine-clock csu_engine-route csu_engine-final csu_engine-gds csu_engine-signoff
 .PHONY: csu_engine-equiv csu_engine-equiv-place
 .PHONY: balaton_csu-synth balaton_csu-floorplan balaton_csu-pdn balaton_csu-place
-.PHONY: balaton_csu-clock balaton_csu-hold balaton_csu-route balaton_csu-final balaton_csu-gds balaton_csu-bumps balaton_csu-signoff
+.PHONY: balaton_csu-clock balaton_csu-route balaton_csu-final balaton_csu-gds balaton_csu-bumps balaton_csu-signoff
 .PHONY: csu_engine-early balaton_csu-early csu_engine-checks balaton_csu-checks
 .PHONY: csu_engine-picture balaton_csu-picture
 
@@ -49,7 +49,6 @@ csu_engine-pdn: $(ENGINE)/pdn.odb
 csu_engine-place: $(ENGINE)/place.odb
 csu_engine-views: $(ENGINE)/views/csu_engine.lef
 csu_engine-clock: $(ENGINE)/clock.odb
-csu_engine-hold: $(ENGINE)/hold.odb
 csu_engine-route: $(ENGINE)/route.odb
 csu_engine-final: $(ENGINE)/final.odb
 csu_engine-gds: $(ENGINE)/final.gds
@@ -73,11 +72,8 @@ $(ENGINE)/place.sum: $(ENGINE)/pdn.odb FORCE
 $(ENGINE)/clock.sum: $(ENGINE)/place.odb FORCE
 	$(call stamp,$(ENGINE)/place.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/clock.tcl $(COMMON))
 
-$(ENGINE)/hold.sum: $(ENGINE)/clock.odb FORCE
-	$(call stamp,$(ENGINE)/clock.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/hold.tcl $(COMMON))
-
-$(ENGINE)/route.sum: $(ENGINE)/hold.odb FORCE
-	$(call stamp,$(ENGINE)/hold.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/route.tcl $(COMMON))
+$(ENGINE)/route.sum: $(ENGINE)/clock.odb FORCE
+	$(call stamp,$(ENGINE)/clock.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/route.tcl $(COMMON))
 
 $(ENGINE)/final.sum: $(ENGINE)/route.odb FORCE
 	$(call stamp,$(ENGINE)/route.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/final.tcl $(COMMON))
@@ -134,7 +130,6 @@ balaton_csu-floorplan: $(TOP)/floorplan.odb
 balaton_csu-pdn: $(TOP)/pdn.odb
 balaton_csu-place: $(TOP)/place.odb
 balaton_csu-clock: $(TOP)/clock.odb
-balaton_csu-hold: $(TOP)/hold.odb
 balaton_csu-route: $(TOP)/route.odb
 balaton_csu-final: $(TOP)/final.odb
 balaton_csu-gds: $(TOP)/final.gds
@@ -165,11 +160,8 @@ $(TOP)/place.sum: $(TOP)/pdn.odb FORCE
 $(TOP)/clock.sum: $(TOP)/place.odb FORCE
 	$(call stamp,$(TOP)/place.odb $(ENGINE_VIEWS) constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/clock.tcl flow/balaton_csu/fences.tcl $(COMMON))
 
-$(TOP)/hold.sum: $(TOP)/clock.odb FORCE
-	$(call stamp,$(TOP)/clock.odb $(ENGINE_VIEWS) constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/hold.tcl flow/balaton_csu/fences.tcl $(COMMON))
-
-$(TOP)/route.sum: $(TOP)/hold.odb FORCE
-	$(call stamp,$(TOP)/hold.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/route.tcl flow/balaton_csu/fences.tcl $(COMMON))
+$(TOP)/route.sum: $(TOP)/clock.odb FORCE
+	$(call stamp,$(TOP)/clock.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/route.tcl flow/balaton_csu/fences.tcl $(COMMON))
 
 $(TOP)/final.sum: $(TOP)/route.odb FORCE
 	$(call stamp,$(TOP)/route.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/final.tcl $(COMMON))

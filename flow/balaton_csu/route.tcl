@@ -1,7 +1,7 @@
 source flow/balaton_csu/setup.tcl
 source flow/balaton_csu/fences.tcl
 set ::clock_tree_built 1
-open_stage hold
+open_stage clock
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -1,6 +1,6 @@
 source flow/csu_engine/setup.tcl
 set ::clock_tree_built 1
-open_stage hold
+open_stage clock
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
