@@ -212,3 +212,123 @@ as written, and the specification was changed for each.
        configured flag of every engine. Its earlier writes stay.
      - Bench run errors (configuration framing errors, then clusters, then
        reload)
+
+Change after closure
+--------------------
+
+The engine ECO for the saturation flag and the second residual threshold was
+reviewed before any patch was written. The cases were worked with the
+reference model, on the frozen engine's final netlist, and by static timing of
+its final layout at SS with its extraction. Six cases failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - S is taken from {axis, bin, 0}, the same 32 {axis, bin} entries that
+       index T, and the cut is monotone in its threshold. Every pair (T, S)
+       therefore gives the records of T = min(T, S) with S = 0, and the
+       second threshold adds no dependence on size. Columns of 13 and 16
+       pixels in one angle class share bin {a, 3}, so neither threshold can
+       cut them apart.
+     - serious
+     - S of an axis of length n comes from the word {axis, bin, s}, with
+       s = (n - 1) mod 4 for columns and (n - 1) mod 2 for rows, which gives
+       one S per angle class and exact length. Fine one-hit reads every
+       shift of the bin (q = p - 4 to p + 4), and an axis without a one-hit
+       best has no result to cut, so the capture compares ``tmpl_index[1:0]``
+       with s and needs no extra read or cycle. If one value per bin was
+       meant, T already holds it and the second threshold should be dropped.
+     - Run second_threshold (13 x 4 and 16 x 4 clusters of one angle class,
+       different S in words {0, a, 3, 0} and {0, a, 3, 3})
+   * - E2
+     - A 3 x 5 map with rows (0, 4, 41, 4, 0), (0, 52, 255, 52, 0) and
+       (0, 4, 41, 4, 0), angles 0, the bench's templates, T = 4,000 and
+       M = 3,000. With the flag clear the record holds one hit at x = 8,
+       y = 4. With the flag set the column profile is (0, 60, 82, 60, 0) and
+       the record holds two hits, at x = 4 and x = 10 with y = 3. With
+       M = 6,000 it stays one hit, but at x = 6. The specification treats a
+       saturated hit centre only in the pairing.
+     - serious
+     - The arithmetic stays, because the requirement removes full-scale
+       pixels from both profiles. The section Saturation flag must state
+       that a full-scale hit centre leaves a dip that the two-hit fit can
+       take for a second hit and that moves a one-hit position. The flag
+       then suits stuck or noisy pixels away from hits, and stays clear
+       where real hits saturate.
+     - Run saturation (this map with the flag set and clear, records from
+       the model)
+   * - E3
+     - Step 1 expects netlists of the three touched units, but the engine is
+       synthesized flat. The frozen netlist is one module, and 37,885 of its
+       cells have generated names. Among the 93 nets that depend only on
+       ``u_result.state``, ``bin_x`` and ``bin_y``, nets equal to bits 1, 2
+       and 4 of ``threshold_index`` exist, but none equals bit 0 or 3,
+       which the 32-entry select merges with the state decode. A second
+       28-bit read of the thresholds takes about 868 two-input selects
+       (114 um2 at 0.131 um2) and breaks the 2% limit with the rest. The 58
+       D pins of ``residual_x`` and ``residual_y`` are driven by cells that
+       merge the load select with E - T.
+     - serious
+     - The ECO adds logic only at named pins and leaves the threshold read
+       and ``threshold_index`` as they are. Registers
+       ``second_threshold_x`` and ``second_threshold_y`` take bits 47:20 of
+       the norm word as planned, without a compare (these read pins of
+       ``u_norm`` have no load today). In decision step 2 for x and step 3
+       for y, when S is not 0 and E - S exceeds the residual register, which
+       holds E - T, the register takes E - S through a select ahead of its
+       D pins. That gives E - min(T, S) exactly and adds no cycle. The mask
+       goes ahead of the ``map_word`` D pins, which ``u_map`` drives
+       directly, and status and length get selects at their 8 D pins. With
+       one shared subtract and compare, their operand selects and the 66
+       selects at D pins, the estimate is about 92 um2 (1.2%) after 30%
+       repair.
+     - Equivalence proof of the ECO netlist against the patched RTL, every
+       frozen case and both new runs on the ECO netlist, ECO record with
+       cell area before and after
+   * - E4
+     - The timing table takes ``u_norm`` read data (+585.2 ps) as the start
+       of the compare and says that T settles early. On the frozen layout
+       the read data arrives at 505 ps, but T leaves the 32-entry select at
+       625 ps from the bin flops and 655 ps from ``u_result.state[1]``, at
+       (14.6, 77.2) um, about 124 um from the read pins of ``u_norm`` at
+       x = 111.2 um. T' registers at that pin edge sit about 80 um from
+       ``residual_x`` and ``residual_y``. Because the frozen E - T logic
+       stays in an ECO, the path into ``residual_y`` gains a select instead
+       of getting shorter.
+     - minor
+     - The table is redone for the paths that E3 leaves: ``u_norm`` read
+       data to the S registers, and the S, energy and residual registers
+       through subtract, compare and select to the residual D pins. The
+       +76.3 ps path into ``residual_y`` also passes the new select and is
+       timed again.
+     - ECO timing of both modes at SS, TT and FF with reports to the S and
+       residual registers, flat timing of the top
+   * - E5
+     - For one pixel below 255 among full-scale pixels the plan expects one
+       hit at that pixel. An 8 x 16 map of 255 with 200 at row 3, column 7
+       (angles 0, the bench's templates, T = 4,000, M = 3,000, flag set)
+       gives a column one-hit at x = 28 with a residual of 7,992, so the
+       record is flagged. A 3 x 3 map with 200 in the centre gives the
+       expected hit at (4, 4).
+     - minor
+     - The case uses the 3 x 3 map, and the expected records of both new
+       runs come from the model rather than from the plan's table.
+     - Run saturation
+   * - E6
+     - ``map_full`` is registered for all eight bytes of a word, so
+       ``full_seen`` must apply the column range. A 2 x 3 map that is 0
+       inside cols, with 255 in column 3 of both rows, must give zero charge
+       with the flag set, and a ``full_seen`` without the range gives
+       flagged. No planned case has 255 beyond cols with the flag set, since
+       the random run writes such bytes with the flag clear.
+     - minor
+     - The saturation run adds this map, and the same map with one pixel of
+       255 inside cols, which gives flagged.
+     - Run saturation
