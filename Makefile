@@ -370,3 +370,6 @@ flat-timing: $(ENGINE_NETLIST) $(TOP_NETLIST) $(ENGINE_SPEF) $(TOP_SPEF)
 
 clock-slew: $(ENGINE_NETLIST) $(TOP_NETLIST) $(ENGINE_SPEF) $(TOP_SPEF)
 	$(call flat_runs,scripts/clock_slew.tcl,SS TT FF,slew)
+
+# HAND-OFF VIEWS
+include handoff.mk
