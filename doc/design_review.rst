@@ -332,3 +332,6 @@ its final layout at SS with its extraction. Six cases failed.
      - The saturation run adds this map, and the same map with one pixel of
        255 inside cols, which gives flagged.
      - Run saturation
+
+The fixes of E1 to E6 are in the specification, section Change after
+closure, in the interface note and in the ECO note.

@@ -245,7 +245,7 @@ is still written. Every write goes to all eight engines at once.
      - 128
      - {axis, bin[3:0], shift[1:0]}
      - bits 19:0 the squared norm N of that template, 47:20 the second
-       threshold S (used in the words of shift 0), 63:48 reserved
+       threshold S of one axis length (see below), 63:48 reserved
    * - engine registers
      - 33
      - see Engine registers
@@ -256,11 +256,14 @@ SRAM copies of every engine are written by each template write. The engine
 uses N as written. The cluster builder must write the exact sum of squares of
 the template's 16 samples, or hypotheses are ranked with a wrong norm.
 
-S is the largest residual that passes the second cut on its axis and bin, in
-the units of the thresholds. Only the word of shift 0 of each axis and bin
-is used, and S in the words of shifts 1 to 3 is ignored. S = 0 turns the
-second cut off, so the axis is then cut by its threshold alone. How the two
-cuts combine is given in the specification, section Change after closure.
+S is the largest residual that passes the second cut on an axis, for one
+angle class and one exact length, in the units of the thresholds. An axis of
+length n uses S from the word {axis, bin, s}, with s = (n - 1) mod 4 on the
+column axis and s = (n - 1) mod 2 on the row axis. The field is thus used in
+the column words of all four shifts and in the row words of shifts 0 and 1,
+and it is ignored in the row words of shifts 2 and 3. S = 0 turns the second
+cut off, so the axis is then cut by its threshold alone. How the two cuts
+combine is given in the specification, section Change after closure.
 
 Engine registers
 ~~~~~~~~~~~~~~~~

@@ -666,10 +666,10 @@ Change after closure
 
 After closure, physics asked for two more settings: a saturation flag, which
 leaves pixels at full scale out of the fit, and a second residual threshold
-that follows the angle-and-size bin of each axis. Both take fields that the
-frozen design reserves (bit 16 of the control word and bits 47:20 of the norm
-words), so the existing configuration packets load them. No packet type,
-port, memory or register table is added.
+that follows the angle class and the exact length of each axis. Both take
+fields that the frozen design reserves (bit 16 of the control word and bits
+47:20 of the norm words), so the existing configuration packets load them. No
+packet type, port, memory or register table is added.
 
 The frozen design ignores both fields. It stays buildable from its own RTL,
 and the change is applied to it as an RTL patch and an ECO on the routed
@@ -685,6 +685,14 @@ q'[r][c] = q[r][c] elsewhere, P_x, P_y, E_x and E_y are formed from q' as in
 Profiles. The correlations, fits, amplitudes and the residual cut therefore
 all work on the cluster without its full-scale pixels. When the flag is
 clear, q' = q.
+
+The mask also acts on a hit whose centre pixel saturates. That pixel leaves a
+dip in both profiles, which the two-hit fit can take for two hits, one on each
+side of the centre, and which moves a one-hit position off the centre. A
+3 x 5 map with a single saturated centre, for example, gives one hit with the
+flag clear and two hits 6 quarter pixels apart with it set. The flag is
+therefore meant for stuck or noisy pixels away from hits, and the builder
+should keep it clear where real hits saturate.
 
 Two steps still see the map as received:
 
@@ -708,11 +716,18 @@ while a cluster is in an engine.
 Second threshold
 ~~~~~~~~~~~~~~~~
 
-The second threshold S is a 28-bit field of the norm word, in the units of T
-(profile charge squared). Each axis takes S from the norm word of shift 0 of
-its own bin, {axis, bin, 0}. The column cut thus follows the column bin
-(``angle_x`` class and column size class) and the row cut follows the row
-bin, as T does. The field in the words of shifts 1 to 3 is ignored.
+The second threshold S is a 28-bit field of the norm word (bits 47:20), in
+the units of T (profile charge squared). An axis of length n takes S from the
+norm word {axis, bin, s} of its own bin, with
+
+- s = (n - 1) mod 4 on the column axis,
+- s = (n - 1) mod 2 on the row axis.
+
+The bin carries the size class (n - 1) >> 2 or (n - 1) >> 1, and s supplies
+the rest of the length, so every angle class has one S for each exact length.
+Columns of 13 and 16 pixels in angle class a, for example, share bin {a, 3}
+and take S from the words {0, a, 3, 0} and {0, a, 3, 3}. The field in the row
+words of shifts 2 and 3 is never used.
 
 An axis passes when it passes the cut of Residual cut and record with T and,
 when S is not 0, also with S. Both cuts compare the same residual with a
@@ -730,22 +745,33 @@ A field value of 0 turns the second cut off. A configuration that writes
 bit 16 of the control word and bits 47:20 of every norm word as 0 gives the
 same records as the frozen design, word for word.
 
-S reaches the cut without a second read of ``u_norm``. The first coarse
-one-hit hypothesis of each axis reads the norm word {axis, bin, 0}. In the
-cycle that its data leaves ``u_norm``, ``csu_result`` compares S with T, read
-from ``csu_engine_regs`` at {axis, bin}, and registers T' for that axis
-(``cut_threshold_x``, ``cut_threshold_y``). Every later shift-0 read of the
-same axis in that cluster carries the same word and loads the same value. The
-next cluster's search starts only after the result unit has captured its
-decision, so T' holds through the decision steps. V is then formed from a
-register instead of a read of the threshold table.
+S reaches the cut without an extra read or cycle. The fine one-hit step reads
+the templates at q = p - 4 to p + 4, positions outside the axis included, so
+it reads the norm words of all four shifts of the bin. In the data cycle of a
+read of the axis whose shift field equals s, ``csu_result`` registers bits
+47:20 of the word (``second_threshold_x``, ``second_threshold_y``). Every read
+of that word in one cluster returns the same value. An axis without a one-hit
+best after the coarse step skips the fine step and may never read the word,
+but it then has no result, and its cluster is flagged whatever the register
+holds.
+
+The threshold read is kept as it is. The residual register of each axis takes
+E - T in the first decision steps, as in the frozen design. Counting the cycle
+that starts the decision as step 0, in step 2 for the column axis and step 3
+for the row axis, when S is not 0 and E - S is greater than the register, the
+register takes E - S. It then holds E - T', because E - S > E - T exactly
+when S < T, and equal values give the same result either way. The margin is
+added and the cut product is formed in the later steps as before. The next
+cluster's search starts only after the result unit has captured its decision,
+so S holds through the decision steps.
 
 Reset and reload
 ~~~~~~~~~~~~~~~~
 
 The saturation flag is a register of ``csu_engine_regs`` and behaves like
-the margin. S is stored in ``u_norm`` and behaves like N. The registered T'
-of each axis is loaded by every search before its cut, so it needs no reset.
+the margin. S is stored in ``u_norm`` and behaves like N. The registers
+``second_threshold_x`` and ``second_threshold_y`` are loaded by every search
+that reaches a cut of their axis, so they need no reset.
 
 .. list-table::
    :header-rows: 1
@@ -795,10 +821,10 @@ Units touched
 - ``csu_projection`` masks full-scale pixels in the map read data before it
   is registered, and records whether a full-scale pixel lay inside rows and
   cols, for the status.
-- ``csu_result`` registers T' of each axis beside ``u_norm``, forms the
-  residual from it, and gives the status of a cluster with full-scale pixels
-  only.
+- ``csu_result`` registers S of each axis from the norm read data, replaces
+  the residual by E - S in a free decision step where that is larger, and
+  gives the status of a cluster with full-scale pixels only.
 - ``csu_engine`` only gains connections.
 
 The ECO note gives the added registers, the area against the limit of 2% of
-the engine's cell area, and the timing of the compare.
+the engine's cell area, and the timing of the added paths.
