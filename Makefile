@@ -153,7 +153,7 @@ $(TOP)/pdn.sum: $(TOP)/floorplan.odb FORCE
 	$(call stamp,$(TOP)/floorplan.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/pdn.tcl $(COMMON))
 
 $(TOP)/place.sum: $(TOP)/pdn.odb FORCE
-	$(call stamp,$(TOP)/pdn.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/place.tcl flow/balaton_csu/fences.tcl $(COMMON))
+	$(call stamp,$(TOP)/pdn.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/place.tcl flow/balaton_csu/fences.tcl flow/balaton_csu/repeaters.tcl $(COMMON))
 
 # The trunk balances the top registers to the engines' insertion delay, so
 # the clock stage also follows the engines' timing views.

@@ -4,6 +4,9 @@ source flow/balaton_csu/fences.tcl
 open_stage pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# BUS REPEATERS
+source flow/balaton_csu/repeaters.tcl
+
 # FIRST PLACEMENT
 # A quick spread gives the scan flops their places for stitching.
 global_placement -density $place_density -skip_io

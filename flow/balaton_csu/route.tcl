@@ -9,6 +9,27 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The engines block M1 to M5, so the word bus and the record buses cross
 # them on M6 and M7 and drop to M4 in the channels at the engine pins.
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# CHANNEL LAYERS
+# The bus wires between repeaters are kept off M2 and M3 in the channels,
+# whose resistance is two to four times that of M4 to M7. The cut reaches a
+# little past each channel edge, since the router counts a gcell that
+# straddles the edge as outside the region and would lay the wires there.
+set engine_boxes {}
+for {set index 0} {$index < 8} {incr index} {
+  lappend engine_boxes [[find_macro u_engine$index] getBBox]
+}
+set channel_boxes [list [list [um [[lindex $engine_boxes 4] xMin]] [expr {[um [[lindex $engine_boxes 4] yMax]] - $channel_cut_margin}] \
+  [um [[lindex $engine_boxes 7] xMax]] [expr {[um [[lindex $engine_boxes 0] yMin]] + $channel_cut_margin}]]]
+for {set column 1} {$column < 4} {incr column} {
+  lappend channel_boxes [list [expr {[um [[lindex $engine_boxes [expr {$column - 1}]] xMax]] - $channel_cut_margin}] [um [[lindex $engine_boxes 4] yMin]] \
+    [expr {[um [[lindex $engine_boxes $column] xMin]] + $channel_cut_margin}] [um [[lindex $engine_boxes 0] yMax]]]
+}
+foreach box $channel_boxes {
+  foreach layer $channel_cut_layers {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
+  }
+}
 global_route -congestion_report_file $build_dir/route.congestion.rpt
 estimate_parasitics -global_routing
 

@@ -34,6 +34,9 @@ set bump_origin 20.0              ;# first VDD bump centre, x and y
 
 # PLACEMENT
 set place_density 0.65
+set repeater_cell BUFx8_ASAP7_75t_    ;# threshold flavour appended
+set repeater_span 40.0                ;# width of each crossing's group in the row channel, um
+set repeater_gap 2                    ;# free sites beside each repeater
 
 # CLOCK
 set trunk_cell BUFx12f_ASAP7_75t_   ;# threshold flavour appended
@@ -48,5 +51,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 set route_hold_margin 12
+set channel_cut_layers {M2 M3}        ;# no global routes along the channels
+set channel_cut_margin 1.2            ;# um past each channel edge
 
 source flow/common/setup.tcl
