@@ -245,6 +245,18 @@ signoff:
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; failed=1; }; \
 	done; exit $$failed
 
+# PROOFS
+# The surviving mutants that change no record, proved on the RTL and on each
+# mutant; a broken copy passes only when its check fails (proofs/README.rst).
+.PHONY: proofs
+
+proofs:
+	rm -rf $(BUILD)/proofs
+	python3 proofs/mutants.py $(BUILD)/proofs/mutants
+	cd proofs && sby -f -j 4 --prefix ../$(BUILD)/proofs/result_sequence result_sequence.sby
+	cd proofs && sby -f -j 4 --prefix ../$(BUILD)/proofs/result_divisor result_divisor.sby
+	cd proofs && sby -f -j 4 --prefix ../$(BUILD)/proofs/projection_gate projection_gate.sby
+
 # CONTINUOUS INTEGRATION
 # scripts/ci.sh runs the steps below in turn, past any failure, and counts them.
 .PHONY: ci ci-tools ci-model ci-function-top ci-function-engine ci-flow ci-equiv ci-early-engine ci-early-top ci-checks

@@ -12,6 +12,7 @@ steps=(
   ci-early-engine
   ci-early-top
   ci-checks
+  proofs
 )
 
 passed=0
