@@ -12,3 +12,4 @@ top_signoff_first,balaton_csu,signoff,63.1,0,9.3,0,1681,2626.1,top_clock_route_s
 top_signoff_second,balaton_csu,signoff,82.9,0,7.2,0,0,2837.5,top_clock_route_signoff.rst
 top_signoff_m8_2p4,balaton_csu,signoff,88.7,0,9.8,0,0,2949.5,top_clock_route_signoff.rst
 top_bus_repeaters,balaton_csu,signoff,70.0,0,9.1,0,,2789.3,top_bus_repeaters.rst
+top_grid_by_query,balaton_csu,signoff,59.9,0,9.4,0,,,top_grid_by_query.rst

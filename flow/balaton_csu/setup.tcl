@@ -25,6 +25,10 @@ set east_units {u_merger}
 set strap_pitch 2.7               ;# M5, per rail, in the columns and channel
 set strap_m8_pitch 2.4            ;# M8, per rail
 set strap_m8_width 0.6
+set middle_m8_width 0.40          ;# M8 at the engine strap middles
+set middle_m8_spacing 0.04
+set middle_m8_straps 10           ;# per engine row, both rails
+set middle_m8_clearance 0.6       ;# to the regular M8 straps
 set stack_rows 7                  ;# cut rows of the via stacks from M5 to M8
 set mesh_pitch 8.0                ;# M9, per rail
 set mesh_width 1.98
