@@ -224,7 +224,7 @@ set repeater_nets {}
 set kept_nets {}
 foreach plan $plans {
   lassign $plan net driven_by_engine stops
-  if {$driven_by_engine} { lappend kept_nets [$net getName] }
+  if {$driven_by_engine} { lappend kept_nets $net }
   foreach stop $stops {
     lassign $stop crossing repeaters
     set x [lindex $crossing_x $crossing]
@@ -257,10 +257,23 @@ foreach plan $plans {
   }
 }
 foreach net $repeater_nets {
-  if {[llength [$net getBTerms]] == 0} { lappend kept_nets [$net getName] }
+  if {[llength [$net getBTerms]] == 0} { lappend kept_nets $net }
 }
+
+# PORT NETS
+# A port that a repeater now drives keeps a net of its own name. A port on a
+# net of another name is written out as an assign, which the power check's
+# netlist reader turned into a loop.
+foreach bterm [$db_block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq [$bterm getName]} continue
+  set other [$db_block findNet [$bterm getName]]
+  if {$other ne "NULL"} { $other rename "[$net getName]_inner" }
+  $net rename [$bterm getName]
+}
+
 set_dont_touch [get_cells $repeater_names]
-set_dont_touch [get_nets $kept_nets]
+set_dont_touch [get_nets [lmap net $kept_nets { $net getName }]]
 foreach group [lsort [dict keys $group_size]] {
   lassign [split $group ,] crossing band
   puts [format "repeaters: crossing %d %-6s %4d" $crossing $band [dict get $group_size $group]]
