@@ -13,3 +13,5 @@ top_signoff_second,balaton_csu,signoff,82.9,0,7.2,0,0,2837.5,top_clock_route_sig
 top_signoff_m8_2p4,balaton_csu,signoff,88.7,0,9.8,0,0,2949.5,top_clock_route_signoff.rst
 top_bus_repeaters,balaton_csu,signoff,70.0,0,9.1,0,,2789.3,top_bus_repeaters.rst
 top_grid_by_query,balaton_csu,signoff,59.9,0,9.4,0,,,top_grid_by_query.rst
+engine_signoff_chains_by_leaf,csu_engine,signoff,35.2,0,14.0,0,0,7524.1,closure_signoff.rst
+top_signoff_chains_by_leaf,balaton_csu,signoff,62.1,0,13.8,0,0,2971.0,closure_signoff.rst
