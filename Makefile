@@ -235,15 +235,29 @@ csu_engine-gate: $(ENGINE)/place.odb
 	  grep "^GATE" $(ENGINE)/gate.log; exit $$rc
 
 # SIGN-OFF OF EVERY LEVEL
-# Rebuilds both levels to GDS from the committed files, runs the whole
-# sign-off of each and the project's own checks, and fails if any of them
-# fails. It takes hours and runs outside CI.
-.PHONY: signoff
+# Rebuilds every level to GDS from the committed files, the ECO'd engine and
+# top included, runs the whole sign-off of each level and the project's own
+# checks, and fails if any of them fails. The frozen and the ECO'd levels run
+# side by side, each top after the engine that it holds. It takes hours and
+# runs outside CI.
+SIGNOFF_JOBS ?= 2
+FROZEN_SIGNOFF := csu_engine-signoff csu_engine-equiv balaton_csu-signoff-after-engine \
+  checks proofs xcheck xcheck-netlist scan-sim flat-timing clock-slew
+ECO_SIGNOFF := csu_engine-eco-signoff csu_engine-eco-equiv csu_engine-eco-area balaton_csu-eco-signoff-after-engine \
+  balaton_csu-eco-unchanged xcheck-eco xcheck-netlist-eco scan-sim-eco flat-timing-eco clock-slew-eco
+
+.PHONY: signoff signoff-frozen signoff-eco balaton_csu-signoff-after-engine balaton_csu-eco-signoff-after-engine
 signoff:
-	@failed=0; for target in csu_engine-signoff csu_engine-equiv balaton_csu-signoff \
-	  checks xcheck xcheck-netlist scan-sim flat-timing clock-slew; do \
-	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; failed=1; }; \
-	done; exit $$failed
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-frozen signoff-eco; status=$$?; \
+	  [ $$status -eq 0 ] && echo "make signoff: every level and check passed" || echo "make signoff: a level or check failed"; \
+	  exit $$status
+
+signoff-frozen: $(FROZEN_SIGNOFF)
+signoff-eco: $(ECO_SIGNOFF)
+
+# The top's levels check reads the engine's own whole run.
+balaton_csu-signoff-after-engine: $(TOP)/final.gds | csu_engine-signoff
+	signoff run signoff/balaton_csu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/balaton_csu.full
 
 # PROOFS
 # The surviving mutants that change no record, proved on the RTL and on each
@@ -385,3 +399,10 @@ clock-slew: $(ENGINE_NETLIST) $(TOP_NETLIST) $(ENGINE_SPEF) $(TOP_SPEF)
 
 # HAND-OFF VIEWS
 include handoff.mk
+
+# CHANGE AFTER CLOSURE
+include eco/eco.mk
+include eco/top.mk
+
+balaton_csu-eco-signoff-after-engine: $(ECO_TOP)/final.gds $(ECO)/tree.done | csu_engine-eco-signoff
+	signoff run signoff/balaton_csu_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/balaton_csu_eco.full

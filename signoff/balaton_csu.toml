@@ -110,9 +110,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # the engine pins; each engine keeps 0.5% inside.
 [power]
 # Each engine draws what its own sign-off run measured at the typical corner
-# on its workload (42.76 mW, SRAMs at the specification's estimates). The
+# on its workload (42.83 mW, SRAMs at the specification's estimates). The
 # engines' timing views carry no power, so the figure is given here.
-macro_mw.csu_engine = 42.76
+macro_mw.csu_engine = 42.83
 # VDD, 90 bumps
 sources.VDD = [
   ["M9", 16.000, 12.000], ["M9", 16.000, 16.000], ["M9", 16.000, 20.000], ["M9", 16.000, 24.000], ["M9", 16.000, 28.000], ["M9", 24.000, 12.000], ["M9", 24.000, 16.000], ["M9", 24.000, 20.000], ["M9", 24.000, 24.000], ["M9", 24.000, 28.000],
