@@ -397,8 +397,6 @@ flat-timing: $(ENGINE_NETLIST) $(TOP_NETLIST) $(ENGINE_SPEF) $(TOP_SPEF)
 clock-slew: $(ENGINE_NETLIST) $(TOP_NETLIST) $(ENGINE_SPEF) $(TOP_SPEF)
 	$(call flat_runs,scripts/clock_slew.tcl,SS TT FF,slew)
 
-# HAND-OFF VIEWS
-include handoff.mk
 
 # CHANGE AFTER CLOSURE
 include eco/eco.mk
@@ -406,3 +404,7 @@ include eco/top.mk
 
 balaton_csu-eco-signoff-after-engine: $(ECO_TOP)/final.gds $(ECO)/tree.done | csu_engine-eco-signoff
 	signoff run signoff/balaton_csu_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/balaton_csu_eco.full
+
+# HAND-OFF VIEWS
+# The released design, with the ECO'd engines.
+include handoff.mk

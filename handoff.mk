@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
 # Included at the end of the Makefile, since the rules below name its
 # folders and stamps.
-ifndef TOP
-$(error handoff.mk must be included after the Makefile sets BUILD, ENGINE and TOP)
+ifndef ECO_ENGINE
+$(error handoff.mk must be included after the Makefile sets BUILD, ENGINE and TOP and includes eco/eco.mk)
 endif
 
 .PHONY: handoff handoff-check balaton_csu-views
@@ -10,9 +10,10 @@ endif
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := SS TT FF
 
-# The released block takes the ECO'd engine (make handoff
-# HANDOFF_ENGINE=build/eco/csu_engine), whose views keep these file names.
-HANDOFF_ENGINE ?= $(ENGINE)
+# The released block takes the ECO'd engine, whose views keep the frozen
+# file names. make handoff HANDOFF_ENGINE=build/csu_engine hands off the
+# frozen design.
+HANDOFF_ENGINE ?= $(ECO_ENGINE)
 HANDOFF_ENGINE_DEF ?= $(HANDOFF_ENGINE)/final.def
 HANDOFF_ENGINE_GDS ?= $(HANDOFF_ENGINE)/final.gds
 HANDOFF_ENGINE_VIEWS := $(addprefix $(HANDOFF_ENGINE)/views/,csu_engine.lef csu_engine.v \
