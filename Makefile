@@ -226,6 +226,14 @@ csu_engine-picture: $(ENGINE)/place.odb $(ENGINE)/final.odb
 balaton_csu-picture: $(TOP)/final.odb
 	PICTURE_LEFS=$(ENGINE)/views/csu_engine.lef PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(TOP)/final.png $(PICTURE) > $(TOP)/picture.log 2>&1
 
+# Where the change after closure landed: the SRAMs and the cells it added.
+.PHONY: csu_engine-eco-picture
+csu_engine-eco-picture: $(BUILD)/eco/csu_engine/final.odb
+	python3 scripts/eco_picture.py --frozen $(ENGINE)/final.def --eco $(BUILD)/eco/csu_engine/final.def \
+	  --out $(BUILD)/eco/csu_engine/added.def
+	PICTURE_DEF=$(BUILD)/eco/csu_engine/added.def PICTURE_PNG=$(BUILD)/eco/csu_engine/added.png $(PICTURE) \
+	  > $(BUILD)/eco/csu_engine/picture.log 2>&1
+
 # FLOW GATE
 # The placed engine fails here on a constraint that finds nothing, an
 # unconstrained endpoint, a macro out of place or an unconnected supply.
