@@ -581,7 +581,9 @@ up to the first ``in_last``.
 
 Scan chains are inserted after the floorplan and stitched by location after a
 first placement: two per engine and two in the top logic, ``scan_in[17:0]`` to
-``scan_out[17:0]``. Scan ports are not registered. ``scan_en`` is buffered as a
+``scan_out[17:0]``. Once the clock tree is built, each chain is laid again
+leaf by leaf, so that no hop launches from a flop that the clock reaches
+clearly before the next one. A chain keeps its flops, ports and length. Scan ports are not registered. ``scan_en`` is buffered as a
 tree, case-analysed to 0 in ``func`` and timed in ``shift``. No chain ends on the
 first stage of a synchronizer.
 
