@@ -291,11 +291,13 @@ ci-tools:
 ci-model:
 	python3 -m unittest discover -s model -t .
 
+# The goals include the routed outline, which CI does not build, so the
+# whole runs of make signoff judge them.
 ci-function-top:
-	signoff run signoff/balaton_csu.toml --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/ci/balaton_csu.function
+	signoff run signoff/balaton_csu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/balaton_csu.function
 
 ci-function-engine:
-	signoff run signoff/csu_engine.toml --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/ci/csu_engine.function
+	signoff run signoff/csu_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/csu_engine.function
 
 ci-flow: csu_engine-gate
 
