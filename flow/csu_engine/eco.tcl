@@ -220,19 +220,29 @@ foreach inst [$block getInsts] {
   dict lappend registers_by_root [clock_root [[$inst findITerm CLK] getNet]] $inst
 }
 
+# A leaf takes at most a few new registers, since new registers of one
+# unit stand together and would all join one leaf. The first run hung 34 of
+# them on one BUFx6f leaf, whose sinks then saw 61.3 ps of slew at TT.
+set leaf_room 6
+set leaf_added [dict create]
 foreach pair $new_registers {
   lassign $pair register sibling
   lassign [$register getLocation] x y
-  set nearest ""
-  set best Inf
+  set candidates {}
   foreach other [dict get $registers_by_root [clock_root [[$sibling findITerm CLK] getNet]]] {
     lassign [$other getLocation] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$distance < $best} {
-      set nearest $other
-      set best $distance
+    lappend candidates [list $other [expr {abs($other_x - $x) + abs($other_y - $y)}]]
+  }
+  set candidates [lsort -real -index 1 $candidates]
+  lassign [lindex $candidates 0] nearest best
+  foreach candidate $candidates {
+    set leaf [[[lindex $candidate 0] findITerm CLK] getNet]
+    if {![dict exists $leaf_added $leaf] || [dict get $leaf_added $leaf] < $leaf_room} {
+      lassign $candidate nearest best
+      break
     }
   }
+  dict incr leaf_added [[$nearest findITerm CLK] getNet]
   [$register findITerm CLK] connect [[$nearest findITerm CLK] getNet]
   [$register findITerm SE] connect [[$nearest findITerm SE] getNet]
   set successors [chain_successor [[$nearest findITerm QN] getNet]]
@@ -252,6 +262,7 @@ foreach pair $new_registers {
   }
   puts [format "ECO register %s after %s, %.1f um away" [$register getName] [$nearest getName] [um $best]]
 }
+
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_tns
