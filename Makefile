@@ -364,9 +364,11 @@ $(CHECK_DIR)/layout/balaton_csu.%.spef: $(TOP)/%.odb scripts/flat_timing.tcl
 	  || { grep -h "^FAIL" $(@:.spef=.spef.log); rm -f $@; exit 1; }
 
 # FOUR-STATE RUNS
-# From an all-X start, on the RTL and on netlists with the kit's cell
-# models: the final layout's when the top has one, else the synthesized.
-XCHECK_STAGE ?= $(if $(wildcard $(TOP)/$(CHECK_STAGE).odb),$(CHECK_STAGE),synth)
+# From an all-X start, on the RTL and on the layout netlists of both levels
+# with the kit's cell models (XCHECK_STAGE=synth takes the synthesized ones).
+# The stage is fixed when make reads this file, so it must not depend on
+# which layouts exist then: in a clean build none does.
+XCHECK_STAGE ?= $(CHECK_STAGE)
 XCHECK_NETLISTS := $(if $(filter synth,$(XCHECK_STAGE)),$(ENGINE)/synth.v $(TOP)/synth.v,\
   $(CHECK_DIR)/layout/csu_engine.$(XCHECK_STAGE).v $(CHECK_DIR)/layout/balaton_csu.$(XCHECK_STAGE).v)
 
