@@ -121,7 +121,8 @@ First round
      - minor
      - The second threshold is a reserved norm-table field and the flag a
        reserved control bit.
-     - ECO record with cell area before and after (not built yet)
+     - ``make csu_engine-eco-area`` (fails above 2% of the frozen cell area),
+       and the ECO record (``runs/eco_saturation_threshold.rst``)
    * - R13
      - With row 0 in the south row, R0 would put its clock pin on the die edge.
      - minor
