@@ -224,7 +224,7 @@ csu_engine-picture: $(ENGINE)/place.odb $(ENGINE)/final.odb
 	PICTURE_DEF=$(ENGINE)/final.def PICTURE_PNG=$(ENGINE)/final.png $(PICTURE) >> $(ENGINE)/picture.log 2>&1
 
 balaton_csu-picture: $(TOP)/final.odb
-	PICTURE_LEFS=$(ENGINE)/views/csu_engine.lef PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(TOP)/final.png $(PICTURE) > $(TOP)/picture.log 2>&1
+	PICTURE_RESOLUTION=0.8 PICTURE_LEFS=$(ENGINE)/views/csu_engine.lef PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(TOP)/final.png $(PICTURE) > $(TOP)/picture.log 2>&1
 
 # Where the change after closure landed: the SRAMs and the cells it added.
 .PHONY: csu_engine-eco-picture

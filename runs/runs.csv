@@ -15,3 +15,7 @@ top_bus_repeaters,balaton_csu,signoff,70.0,0,9.1,0,,2789.3,top_bus_repeaters.rst
 top_grid_by_query,balaton_csu,signoff,59.9,0,9.4,0,,,top_grid_by_query.rst
 engine_signoff_chains_by_leaf,csu_engine,signoff,35.2,0,14.0,0,0,7524.1,closure_signoff.rst
 top_signoff_chains_by_leaf,balaton_csu,signoff,62.1,0,13.8,0,0,2971.0,closure_signoff.rst
+make_signoff_engine,csu_engine,signoff,35.2,0,14.0,0,0,7524.1,closure_signoff.rst
+make_signoff_top,balaton_csu,signoff,39.8,0,14.3,0,0,2815.5,closure_signoff.rst
+make_signoff_eco_engine_first,csu_engine_eco,signoff,35.2,0,11.3,0,0,7652.4,eco_saturation_threshold.rst
+make_signoff_eco_engine,csu_engine_eco,signoff,35.2,0,11.3,0,0,7647.9,eco_saturation_threshold.rst

@@ -2,34 +2,50 @@ name,figure,value
 balaton_csu,bench_cluster_interval,13.79
 balaton_csu,bench_engine_cycles,157
 balaton_csu,bench_lanes,4
-balaton_csu,cell_area_um2,2949.49
+balaton_csu,cell_area_um2,2815.54
 balaton_csu,cluster_interval_lane_product,55.16
 balaton_csu,core_area_um2,149292
 balaton_csu,die_area_um2,151111
 balaton_csu,engine_cycles_lane_product,628
 balaton_csu,excepted_endpoints,4
 balaton_csu,exceptions,5
-balaton_csu,hold_slack_ns,0.009761
+balaton_csu,hold_slack_ns,0.01435
 balaton_csu,max_delays_ns,0.943
 balaton_csu,period_ns,0.943
-balaton_csu,power_mw,350.213
-balaton_csu,setup_slack_ns,0.088684
+balaton_csu,power_mw,350.614
+balaton_csu,setup_slack_ns,0.039819
 balaton_csu,synth_cells,11924
 balaton_csu,timed_endpoints,19135
-balaton_csu,wire_length_um,409418
+balaton_csu,wire_length_um,405895
 csu_engine,bench_cluster_interval,13.79
 csu_engine,bench_engine_cycles,157
 csu_engine,bench_lanes,4
-csu_engine,cell_area_um2,7534.77
+csu_engine,cell_area_um2,7524.11
 csu_engine,core_area_um2,15268.3
 csu_engine,die_area_um2,15806.9
 csu_engine,engine_cycles_lane_product,628
 csu_engine,excepted_endpoints,0
 csu_engine,exceptions,1
-csu_engine,hold_slack_ns,0.009118
+csu_engine,hold_slack_ns,0.014014
 csu_engine,period_ns,0.943
-csu_engine,power_mw,42.755
-csu_engine,setup_slack_ns,0.027076
+csu_engine,power_mw,42.8287
+csu_engine,setup_slack_ns,0.035218
 csu_engine,synth_cells,45877
 csu_engine,timed_endpoints,39523
-csu_engine,wire_length_um,255755
+csu_engine,wire_length_um,259940
+csu_engine_eco,bench_cluster_interval,13.79
+csu_engine_eco,bench_engine_cycles,157
+csu_engine_eco,bench_lanes,4
+csu_engine_eco,cell_area_um2,7647.91
+csu_engine_eco,core_area_um2,15268.3
+csu_engine_eco,die_area_um2,15806.9
+csu_engine_eco,engine_cycles_lane_product,628
+csu_engine_eco,excepted_endpoints,0
+csu_engine_eco,exceptions,1
+csu_engine_eco,hold_slack_ns,0.011336
+csu_engine_eco,period_ns,0.943
+csu_engine_eco,power_mw,43.0096
+csu_engine_eco,setup_slack_ns,0.035172
+csu_engine_eco,synth_cells,46539
+csu_engine_eco,timed_endpoints,39868
+csu_engine_eco,wire_length_um,269982
