@@ -154,7 +154,13 @@ Open
 ----
 
 - The ECO top's whole run (``balaton_csu_eco``) had not finished when this
-  record was written.
+  record was written. By then it had passed placement, size, structure,
+  design, coverage, grid, rtl, equiv, crossings, electrical, parasitics,
+  macros, slack, corners, routing, bench, power, gatesim, exceptions,
+  constrained, clocks, sdc, lvs and ir (1.40% on VDD, 1.50% on VSS at
+  44.1 mW per engine; hold +14.3 ps at FF); drc, mutants, levels, goals and
+  frozen had not reported. These items come from the unfinished run's log
+  and stand only until the whole run is repeated.
 - The ECO top's ``frozen`` check stops with "frozen.start is the final layout
   itself", because the ECO left the routed top as it was. The row
   ``balaton_csu_eco:frozen:run`` in ``signoff/pending`` keeps it open, and
