@@ -268,7 +268,7 @@ follows the hold repair rather than the buses.
 The clock trunk lost its M4 tracks in the channel to the buses and runs on
 M6 with short jogs over the engines. The engine clock pins are reached at
 290.6 to 295.5 ps instead of 259.0 to 266.0 ps, and in flat timing at SS the
-top registers (mean 508.5 ps) now lead the engine registers (519.6 to
+top registers (mean 508.5 ps) now get the clock before the engine registers (519.6 to
 524.8 ps) by 11 to 16 ps, where the third run had them within 5 ps. The
 balance in the clock stage works on placement estimates and does not see
 this.
