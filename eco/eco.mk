@@ -83,11 +83,11 @@ $(ECO_ENGINE)/final.gds: $(ECO_ENGINE)/gds.sum
 # VIEWS
 # One session a corner, as for the frozen engine.
 $(ECO_ENGINE)/views.sum: $(ECO_ENGINE)/final.odb FORCE
-	$(call stamp,$(ECO_ENGINE)/final.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/eco_views.tcl $(COMMON))
+	$(call stamp,$(ECO_ENGINE)/final.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/views.tcl $(COMMON))
 
 $(ECO_ENGINE)/views/csu_engine.lef: $(ECO_ENGINE)/views.sum
 	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner ECO_BUILD=$(ECO_ENGINE) $(PNR_RUN) flow/csu_engine/eco_views.tcl > $(ECO_ENGINE)/views_$$corner.log 2>&1 || exit 1; \
+	  VIEW_CORNER=$$corner VIEW_BUILD=$(ECO_ENGINE) $(PNR_RUN) flow/csu_engine/views.tcl > $(ECO_ENGINE)/views_$$corner.log 2>&1 || exit 1; \
 	done
 
 # EQUIVALENCE

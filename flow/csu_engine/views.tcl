@@ -1,5 +1,8 @@
 set view_corner $::env(VIEW_CORNER)
 source flow/csu_engine/setup.tcl
+
+# The ECO'd engine's views come from its own build folder.
+if {[info exists ::env(VIEW_BUILD)]} { set build_dir $::env(VIEW_BUILD) }
 set views $build_dir/views
 file mkdir $views
 
