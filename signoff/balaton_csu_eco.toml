@@ -126,11 +126,10 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 # Each engine draws what its own sign-off run measured at the typical corner
 # on its workload, SRAMs at the specification's estimates. The engines'
-# timing views carry no power, so the figure is given here. It is an
-# estimate: the frozen engine's 42.83 mW and 3% more for the cells that the
-# ECO adds (1.7% of the cell area), until the ECO'd engine's own whole run
-# measures it.
-macro_mw.csu_engine = 44.1
+# timing views carry no power, so the figure is given here: 43.01 mW, from
+# the ECO'd engine's whole run in make signoff-eco on a clean checkout of
+# 855b9ef (runs/eco_saturation_threshold.rst).
+macro_mw.csu_engine = 43.01
 # VDD, 90 bumps
 sources.VDD = [
   ["M9", 16.000, 12.000], ["M9", 16.000, 16.000], ["M9", 16.000, 20.000], ["M9", 16.000, 24.000], ["M9", 16.000, 28.000], ["M9", 24.000, 12.000], ["M9", 24.000, 16.000], ["M9", 24.000, 20.000], ["M9", 24.000, 24.000], ["M9", 24.000, 28.000],
