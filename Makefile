@@ -120,9 +120,18 @@ csu_engine-equiv: $(ENGINE)/final.odb
 SIGNOFF_CORES ?= 4
 # The whole runs renew runs/signoff.csv, which is committed with their figures.
 SIGNOFF_RECORD ?= --record
+# The release bars apply at each level where nothing is open: the frozen
+# engine and top, and the ECO'd engine. The ECO'd top has an open item
+# (signoff/pending) and gets a plain whole run. SIGNOFF_RELEASE= gives
+# plain whole runs everywhere.
+SIGNOFF_RELEASE ?= --release
+ENGINE_WHOLE_RUN = signoff run signoff/csu_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+  --out $(BUILD)/signoff/csu_engine.full
+TOP_WHOLE_RUN = signoff run signoff/balaton_csu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+  --out $(BUILD)/signoff/balaton_csu.full
 
 csu_engine-signoff: $(ENGINE)/final.gds $(ENGINE)/views/csu_engine.lef
-	signoff run signoff/csu_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/csu_engine.full
+	$(ENGINE_WHOLE_RUN)
 
 # TOP
 balaton_csu-synth: $(TOP)/synth.v
@@ -187,7 +196,7 @@ balaton_csu-bumps: $(TOP)/pdn.odb
 # The top's whole run needs the engine's own whole run to have passed, and
 # must not run beside it.
 balaton_csu-signoff: $(TOP)/final.gds
-	signoff run signoff/balaton_csu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/balaton_csu.full
+	$(TOP_WHOLE_RUN)
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed layout, each level in a folder of its own.
@@ -199,11 +208,12 @@ balaton_csu-early: $(TOP)/place.odb
 
 # PROJECT CHECKS
 # Utilization counts the floorplan with its scan flops, before the tree and
-# repair. The other checks read the placed design. Every check runs, and the
+# repair. The other checks read the placed design, or the stage that the
+# third argument names. Every check runs, and the
 # target fails if any of them failed.
 define run_checks
 @failed=0; for check in $(2); do \
-  db=$(1)/place.odb; [ $$check = utilization ] && db=$(1)/floorplan.odb; \
+  db=$(1)/$(or $(3),place).odb; [ $$check = utilization ] && db=$(1)/floorplan.odb; \
   CHECK_DB=$$db $(PNR_RUN) scripts/check_$$check.tcl > $(1)/check_$$check.log 2>&1 || failed=1; \
   grep -h "^FAIL\|^CHECK" $(1)/check_$$check.log; \
 done; exit $$failed
@@ -251,7 +261,7 @@ csu_engine-gate: $(ENGINE)/place.odb
 SIGNOFF_JOBS ?= 2
 FROZEN_SIGNOFF := csu_engine-signoff csu_engine-equiv balaton_csu-signoff-after-engine \
   checks proofs xcheck xcheck-netlist scan-sim flat-timing clock-slew
-ECO_SIGNOFF := csu_engine-eco-signoff csu_engine-eco-equiv csu_engine-eco-area balaton_csu-eco-signoff-after-engine \
+ECO_SIGNOFF := csu_engine-eco-signoff csu_engine-eco-equiv csu_engine-eco-area csu_engine-eco-checks balaton_csu-eco-signoff-after-engine \
   balaton_csu-eco-unchanged xcheck-eco xcheck-netlist-eco scan-sim-eco flat-timing-eco clock-slew-eco
 
 .PHONY: signoff signoff-frozen signoff-eco balaton_csu-signoff-after-engine balaton_csu-eco-signoff-after-engine
@@ -265,7 +275,7 @@ signoff-eco: $(ECO_SIGNOFF)
 
 # The top's levels check reads the engine's own whole run.
 balaton_csu-signoff-after-engine: $(TOP)/final.gds | csu_engine-signoff
-	signoff run signoff/balaton_csu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/balaton_csu.full
+	$(TOP_WHOLE_RUN)
 
 # PROOFS
 # The surviving mutants that change no record, proved on the RTL and on each
@@ -415,7 +425,7 @@ include eco/eco.mk
 include eco/top.mk
 
 balaton_csu-eco-signoff-after-engine: $(ECO_TOP)/final.gds $(ECO)/tree.done | csu_engine-eco-signoff
-	signoff run signoff/balaton_csu_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/balaton_csu_eco.full
+	$(ECO_TOP_WHOLE_RUN)
 
 # HAND-OFF VIEWS
 # The released design, with the ECO'd engines.

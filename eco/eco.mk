@@ -103,7 +103,17 @@ csu_engine-eco-area: $(ECO_ENGINE)/final.odb
 	python3 scripts/check_eco_area.py --frozen $(ENGINE)/final.def --eco $(ECO_ENGINE)/final.def \
 	  --lefs $(ECO_ENGINE)/final.files --limit-pct $(ECO_AREA_LIMIT_PCT)
 
+# PROJECT CHECKS
+# The frozen engine's checks on the ECO'd layout: Vt mix, layers, macros
+# and scan chains, read from the final database since the ECO has no
+# placement stage of its own. Utilization reads the floorplan, which the
+# ECO does not change, so the frozen engine's check stands for it.
+.PHONY: csu_engine-eco-checks
+csu_engine-eco-checks: $(ECO_ENGINE)/final.odb
+	$(call run_checks,$(ECO_ENGINE),vt_mix layers macros chains,final)
+
 # SIGN-OFF
 # The whole run, which must not run beside another one.
 csu_engine-eco-signoff: $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/views/csu_engine.lef $(ECO)/tree.done
-	signoff run signoff/csu_engine_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/csu_engine_eco.full
+	signoff run signoff/csu_engine_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	  --out $(BUILD)/signoff/csu_engine_eco.full

@@ -48,8 +48,11 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.sum
 # SIGN-OFF
 # The whole run needs the ECO'd engine's own whole run to have passed, and
 # must not run beside it. The slack run checks a layout between whole runs.
+ECO_TOP_WHOLE_RUN = signoff run signoff/balaton_csu_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
+  --out $(BUILD)/signoff/balaton_csu_eco.full
+
 balaton_csu-eco-signoff: $(ECO_TOP)/final.gds $(ECO)/tree.done
-	signoff run signoff/balaton_csu_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/balaton_csu_eco.full
+	$(ECO_TOP_WHOLE_RUN)
 
 balaton_csu-eco-slack: $(ECO_TOP)/final.gds $(ECO)/tree.done
 	signoff run signoff/balaton_csu_eco.toml --only slack,electrical -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/balaton_csu_eco.slack
