@@ -118,16 +118,17 @@ csu_engine-equiv: $(ENGINE)/final.odb
 # The whole run of both modes, from the routed engine. It takes 20 minutes or
 # more and much memory, so nothing else heavy should run beside it.
 SIGNOFF_CORES ?= 4
-# The whole runs renew runs/signoff.csv, which is committed with their figures.
+# The levels where nothing is open (the frozen engine and top, and the
+# ECO'd engine) run with the release bars, which also compare their figures
+# with runs/signoff.csv. After a change that moves the figures, make signoff
+# SIGNOFF_BARS=--record runs them plainly and writes the record anew; commit
+# it, then make signoff again. The ECO'd top has an open item
+# (signoff/pending), so its plain whole run always renews its record.
+SIGNOFF_BARS ?= --release
 SIGNOFF_RECORD ?= --record
-# The release bars apply at each level where nothing is open: the frozen
-# engine and top, and the ECO'd engine. The ECO'd top has an open item
-# (signoff/pending) and gets a plain whole run. SIGNOFF_RELEASE= gives
-# plain whole runs everywhere.
-SIGNOFF_RELEASE ?= --release
-ENGINE_WHOLE_RUN = signoff run signoff/csu_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+ENGINE_WHOLE_RUN = signoff run signoff/csu_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) \
   --out $(BUILD)/signoff/csu_engine.full
-TOP_WHOLE_RUN = signoff run signoff/balaton_csu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+TOP_WHOLE_RUN = signoff run signoff/balaton_csu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) \
   --out $(BUILD)/signoff/balaton_csu.full
 
 csu_engine-signoff: $(ENGINE)/final.gds $(ENGINE)/views/csu_engine.lef

@@ -115,5 +115,5 @@ csu_engine-eco-checks: $(ECO_ENGINE)/final.odb
 # SIGN-OFF
 # The whole run, which must not run beside another one.
 csu_engine-eco-signoff: $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/views/csu_engine.lef $(ECO)/tree.done
-	signoff run signoff/csu_engine_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	signoff run signoff/csu_engine_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) \
 	  --out $(BUILD)/signoff/csu_engine_eco.full
