@@ -262,7 +262,8 @@ csu_engine-gate: $(ENGINE)/place.odb
 SIGNOFF_JOBS ?= 2
 FROZEN_SIGNOFF := csu_engine-signoff csu_engine-equiv balaton_csu-signoff-after-engine \
   checks proofs xcheck xcheck-netlist scan-sim flat-timing clock-slew
-ECO_SIGNOFF := csu_engine-eco-signoff csu_engine-eco-equiv csu_engine-eco-area csu_engine-eco-checks balaton_csu-eco-signoff-after-engine \
+ECO_SIGNOFF := csu_engine-eco-signoff csu_engine-eco-equiv csu_engine-eco-area csu_engine-eco-checks proofs-eco \
+  balaton_csu-eco-signoff-after-engine \
   balaton_csu-eco-unchanged xcheck-eco xcheck-netlist-eco scan-sim-eco flat-timing-eco clock-slew-eco
 
 .PHONY: signoff signoff-frozen signoff-eco balaton_csu-signoff-after-engine balaton_csu-eco-signoff-after-engine

@@ -3,7 +3,7 @@ ECO := $(BUILD)/eco
 ECO_TREE := $(ECO)/tree
 ECO_ENGINE := $(ECO)/csu_engine
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := rtl model tests tb designs
+ECO_SOURCES := rtl model tests tb designs proofs
 ECO_DESIGN := $(ECO_TREE)/designs/csu_engine_eco.json
 
 # The specification's limit on the cell area that the ECO adds, in percent
@@ -102,6 +102,19 @@ csu_engine-eco-equiv: $(ECO_ENGINE)/final.odb
 csu_engine-eco-area: $(ECO_ENGINE)/final.odb
 	python3 scripts/check_eco_area.py --frozen $(ENGINE)/final.def --eco $(ECO_ENGINE)/final.def \
 	  --lefs $(ECO_ENGINE)/final.files --limit-pct $(ECO_AREA_LIMIT_PCT)
+
+# PROOFS
+# The surviving mutants of the ECO'd engine's draw are the frozen ones, at
+# the same statements of the patched RTL. The frozen proofs run on the
+# patched copy, each broken copy again seen to fail; the projection gate's
+# miter takes the ECO's new input and output (eco/0003).
+.PHONY: proofs-eco
+proofs-eco: $(ECO)/tree.done
+	rm -rf $(ECO_TREE)/build/proofs
+	cd $(ECO_TREE) && python3 proofs/mutants.py build/proofs/mutants
+	cd $(ECO_TREE)/proofs && sby -f -j 4 --prefix ../build/proofs/result_sequence result_sequence.sby
+	cd $(ECO_TREE)/proofs && sby -f -j 4 --prefix ../build/proofs/result_divisor result_divisor.sby
+	cd $(ECO_TREE)/proofs && sby -f -j 4 --prefix ../build/proofs/projection_gate projection_gate.sby
 
 # PROJECT CHECKS
 # The frozen engine's checks on the ECO'd layout: Vt mix, layers, macros
