@@ -395,10 +395,23 @@ mutation run on the new logic, and the equivalence proof. The ECO netlist
 runs every frozen case and both new runs, and the ECO record gives the cell
 area before and after.
 
-Not yet done
-------------
+Status
+------
 
-Nothing of the ECO is built yet. The patch, the model change, the new cases
-and the ECO script are still to be written. The area and timing figures
-above are estimates, except the slack of the frozen layout at SS. The added
-paths have not been timed at TT or FF.
+The change is built and signed off at the engine. The patch, the model
+change and the new cases are in ``eco/``; the ECO stage, its area check and
+its make rules are in ``flow/csu_engine/eco.tcl``, ``scripts/`` and
+``eco/eco.mk``. The ECO run record (ECO: saturation flag and second residual
+threshold, in ``runs/``) gives the figures of each run and what failed on
+the way. Two steps differ from the list above:
+
+- Step 4: the legalizer alone moved 391 existing cells by up to 18.8 um and
+  cost 170 ps of setup, so the new cells are spread by the global placer
+  with every existing cell locked, and then legalized.
+- Step 5: each new register joins the leaf net of a register behind the
+  same clock gate, at most six new registers to a leaf; the first build put
+  34 on one leaf and failed the clock slew limit.
+
+The area and timing figures in the sections above are the estimates made
+before the patch was written; the measured ones are in the ECO run record
+and the README.
