@@ -50,11 +50,14 @@ worst slew at TT fell to 35.7 ps.
 Before and after
 ----------------
 
-The frozen figures are from ``make signoff`` on a clean checkout of commit
-18e89b3, the ECO figures from ``make signoff-eco`` on a clean checkout of
-commit 855b9ef, which took the frozen layouts of the first. Timing through the
-SRAMs, power and IR drop rest on typical-only SRAM views and estimated SRAM
-power, so they are estimates.
+All figures are from one ``make signoff`` on a clean checkout of commit
+1aee30d (release 1.0) in an empty build folder, which rebuilt the frozen
+and the ECO'd levels and ran every whole run; the frozen engine and top and
+the ECO'd engine ran under the release bars. The layouts and views of that
+run are those of the earlier runs (``make signoff`` of 18e89b3 and ``make
+signoff-eco`` of 855b9ef) byte for byte, and their figures are the same.
+Timing through the SRAMs, power and IR drop rest on typical-only SRAM views
+and estimated SRAM power, so they are estimates.
 
 .. list-table:: Engine (``csu_engine`` and ``csu_engine_eco``)
    :header-rows: 1
@@ -63,9 +66,9 @@ power, so they are estimates.
      - Frozen
      - ECO
    * - Verdict
-     - SIGNOFF PASS
-     - SIGNOFF PASS, 28 passed (frozen outline, pins, pin order, ports and
-       placement unchanged)
+     - SIGNOFF PASS, 28 passed (``--release``)
+     - SIGNOFF PASS, 29 passed (``--release``; frozen outline, pins, pin
+       order, ports and placement unchanged)
    * - Cells synthesized, registers
      - 45,877, 7,758
      - 46,539, 7,827
@@ -117,14 +120,26 @@ power, so they are estimates.
      -
      - SS setup +37.2 ps, FF hold +14.6 ps
    * - Verdict
-     - SIGNOFF PASS, 28 passed
-     - whole run not finished when this record was written
-   * - Setup SS, hold FF
-     - +39.8 ps, +14.3 ps
-     - flow timing +37.2 ps, +14.6 ps; flat timing above
+     - SIGNOFF PASS, 29 passed (``--release``)
+     - SIGNOFF OPEN, 28 passed, open on ``frozen`` only (a tool row, below)
+   * - Setup SS (``func``, ``shift``), hold FF
+     - +39.8 ps, +854 ps, +14.3 ps
+     - +39.8 ps, +854 ps, +14.3 ps
+   * - TNS
+     - 0
+     - 0
    * - IR drop, VDD and VSS (limit 2.0%)
      - 1.36% and 1.46% (42.83 mW per engine)
-     - whole run not finished (44.1 mW per engine taken)
+     - 1.37% and 1.46% (43.01 mW per engine, the ECO'd engine's run)
+   * - Power, TT, engines and SRAMs included
+     - 350.6 mW
+     - 352.1 mW
+   * - DRC, LVS, router violations
+     - pass, pass, 0
+     - pass, pass, 0
+   * - Mutants caught, all and control
+     - 100% and 95%
+     - 100% and 90%
 
 .. list-table:: Flat, both levels (``make flat-timing`` and ``make flat-timing-eco``)
    :header-rows: 1
@@ -153,20 +168,14 @@ of the patched RTL and of both ECO'd layout netlists passed.
 Open
 ----
 
-- The ECO top's whole run (``balaton_csu_eco``) had not finished when this
-  record was written. By then it had passed placement, size, structure,
-  design, coverage, grid, rtl, equiv, crossings, electrical, parasitics,
-  macros, slack, corners, routing, bench, power, gatesim, exceptions,
-  constrained, clocks, sdc, lvs and ir (1.40% on VDD, 1.50% on VSS at
-  44.1 mW per engine; hold +14.3 ps at FF); drc, mutants, levels, goals and
-  frozen had not reported. These items come from the unfinished run's log
-  and stand only until the whole run is repeated.
 - The ECO top's ``frozen`` check stops with "frozen.start is the final layout
-  itself", because the ECO left the routed top as it was. The row
-  ``balaton_csu_eco:frozen:run`` in ``signoff/pending`` keeps it open, and
-  ``make balaton_csu-eco-unchanged`` stands in.
-- The ECO top's IR analysis takes 44.1 mW per engine, an estimate above the
-  ECO'd engine's measured 43.01 mW.
-- The floorplan and scan checks of ``scripts/check_*.tcl`` were not run on
-  the ECO'd layouts.
-
+  itself", because the ECO left the routed top as it was; sign-off 1.6d
+  stops the same way. The row ``balaton_csu_eco:frozen:run`` in
+  ``signoff/pending`` keeps it open, and ``make balaton_csu-eco-unchanged``
+  (passed in the same run) stands in. So the ECO top had a plain whole run,
+  not a release run.
+- Earlier versions of this record listed two more items, now closed: the
+  ECO top's whole run, unfinished then, is the one above; and the floorplan
+  and scan checks now run on the ECO'd engine's routed database in ``make
+  signoff-eco`` (Vt mix 15.8% SLVT, layers, macros and chains pass; the
+  ECO'd top is the frozen layout, whose checks pass).

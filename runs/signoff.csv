@@ -17,6 +17,24 @@ balaton_csu,setup_slack_ns,0.039819
 balaton_csu,synth_cells,11924
 balaton_csu,timed_endpoints,19135
 balaton_csu,wire_length_um,405895
+balaton_csu_eco,bench_cluster_interval,13.79
+balaton_csu_eco,bench_engine_cycles,157
+balaton_csu_eco,bench_lanes,4
+balaton_csu_eco,cell_area_um2,2815.54
+balaton_csu_eco,cluster_interval_lane_product,55.16
+balaton_csu_eco,core_area_um2,149292
+balaton_csu_eco,die_area_um2,151111
+balaton_csu_eco,engine_cycles_lane_product,628
+balaton_csu_eco,excepted_endpoints,4
+balaton_csu_eco,exceptions,5
+balaton_csu_eco,hold_slack_ns,0.01435
+balaton_csu_eco,max_delays_ns,0.943
+balaton_csu_eco,period_ns,0.943
+balaton_csu_eco,power_mw,352.054
+balaton_csu_eco,setup_slack_ns,0.039819
+balaton_csu_eco,synth_cells,11924
+balaton_csu_eco,timed_endpoints,19135
+balaton_csu_eco,wire_length_um,405895
 csu_engine,bench_cluster_interval,13.79
 csu_engine,bench_engine_cycles,157
 csu_engine,bench_lanes,4
