@@ -269,7 +269,8 @@ ECO_SIGNOFF := csu_engine-eco-signoff csu_engine-eco-equiv csu_engine-eco-area c
 .PHONY: signoff signoff-frozen signoff-eco balaton_csu-signoff-after-engine balaton_csu-eco-signoff-after-engine
 signoff:
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-frozen signoff-eco; status=$$?; \
-	  [ $$status -eq 0 ] && echo "make signoff: every level and check passed" || echo "make signoff: a level or check failed"; \
+	  [ $$status -eq 0 ] && echo "make signoff: no level or check failed (each level's verdict ends its run's log)" \
+	    || echo "make signoff: a level or check failed"; \
 	  exit $$status
 
 signoff-frozen: $(FROZEN_SIGNOFF)
