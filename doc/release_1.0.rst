@@ -1,0 +1,186 @@
+Balaton-CSU release 1.0
+=======================
+
+Release 1.0 is the design at commit 1aee30d: the frozen RTL of ``rtl/``
+with the change after closure (the saturation flag and the second residual
+threshold, in ``eco/``) applied to the routed engine by the ECO stage. The
+block handed to chip integration is the ECO'd one: the routed top
+``balaton_csu`` with eight copies of the ECO'd ``csu_engine``. The frozen
+design stays buildable from the same commit.
+
+Every figure below comes from one ``make signoff`` on a clean checkout of
+commit 1aee30d, in an empty build folder, which rebuilt both levels of both
+designs to GDS from the committed files and ran the whole sign-off of each
+level and the project's own checks. It ended with status 0 after 2 h 47 min.
+Later commits add this note, the README's figures, the ECO'd top's rows of
+``runs/signoff.csv`` that the same run wrote, a reworded last line of ``make
+signoff``, and the proofs of the surviving mutants on the patched RTL
+(``make proofs-eco``, run on commit 07fd607, with a third patch in ``eco/``
+that changes only the proofs' copy of a miter); the design, the constraints
+and the flow are those of the release commit.
+
+What 1.0 contains
+-----------------
+
+- The specification, the interface note, the integration notes, the design
+  review and the outline (``doc/``), with the change after closure in the
+  specification's section Change after closure and the ECO plan in the note
+  Engine ECO: saturation flag and second threshold.
+- The frozen RTL (``rtl/``), the reference model (``model/``), the bench
+  cases (``tests/cases/``) and the self-checking testbench (``tb/``).
+- The change after closure as two patches in ``eco/``: the RTL change, and
+  the model, cases and bench change with two new bench runs.
+- Constraints by level and mode (``constraints/``), the layout scripts of
+  both levels and of the ECO (``flow/``), and the project's checks
+  (``scripts/``, ``proofs/``).
+- The hand-off views, which ``make handoff`` builds into ``build/handoff``
+  and which are not committed: the top's GDS, LEF abstract, Liberty at SS,
+  TT and FF, netlist and SPEF per corner, the SDC of both modes, the ECO'd
+  engine's LEF, Liberty at three corners, GDS and netlist, and the port
+  budgets of both levels (the integration notes, section Hand-off views).
+
+Sign-off verdicts
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``csu_engine``, frozen engine
+     - whole run, ``--release``
+     - SIGNOFF PASS, 28 checks passed
+   * - ``balaton_csu``, frozen top
+     - whole run, ``--release``
+     - SIGNOFF PASS, 29 checks passed
+   * - ``csu_engine_eco``, ECO'd engine
+     - whole run, ``--release``
+     - SIGNOFF PASS, 29 checks passed (frozen outline, pins, pin order,
+       ports and placement unchanged)
+   * - ``balaton_csu_eco``, the released block
+     - whole run, ``--record``
+     - SIGNOFF OPEN, 28 checks passed, open on ``frozen`` only
+
+The release bars were applied at each level where nothing is open: the
+frozen engine, the frozen top and the ECO'd engine. The ECO'd top has one
+open item (below), so its whole run was a plain one and it is not released
+under the sign-off command's bars. Its DEF and netlist are the frozen top's
+byte for byte, and its other checks pass.
+
+Figures
+-------
+
+Of the released block, from the same run (frozen design in brackets where
+it differs). Timing through the SRAMs, power and IR drop are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.0
+   * - Clock
+     - 943 ps at SS
+     - met at both levels and flat
+   * - Engine setup at SS, hold at FF
+     - >= 0
+     - +35.2 ps, +11.3 ps (+35.2 ps, +14.0 ps)
+   * - Top setup at SS, hold at FF
+     - >= 0
+     - +39.8 ps, +14.3 ps (the same)
+   * - Flat setup at SS, hold at FF, both modes
+     - >= 0
+     - +24.2 ps, +12.1 ps (+24.2 ps, +13.9 ps)
+   * - Clock slew, TT: engine, top, worst tree pin flat
+     - <= 60 ps
+     - 35.7 ps, 24.9 ps, 55.8 ps (24.0 ps, 24.9 ps, 54.1 ps)
+   * - Static IR drop, engine VDD and VSS
+     - <= 0.5%
+     - 0.45% and 0.49% (the same)
+   * - Static IR drop, top grid VDD and VSS
+     - <= 2.0%
+     - 1.37% and 1.46% at 43.01 mW per engine (1.36% and 1.46% at
+       42.83 mW)
+   * - DRC, LVS, routing, both levels
+     - clean
+     - the checks pass, 0 router violations
+   * - Power at TT, block
+     - reported
+     - 352.1 mW, engines and SRAMs included (350.6 mW)
+   * - Engine cells synthesized, top logic cells
+     - bars 78,000 and 39,000
+     - 46,539 and 11,924 (45,877 and 11,924)
+   * - Outline, engine and top
+     - 15,807 and 151,111 um2
+     - 128.952 x 122.580 um and 586.656 x 257.580 um
+   * - Added cell area of the ECO
+     - <= 2% of the engine
+     - 123.80 um2, 1.645%
+   * - ECO netlist against the patched RTL
+     - equivalent
+     - equivalent (own run and the sign-off command's ``equiv``)
+   * - Scan shift, 18 chains
+     - every bit
+     - 7,873 cycles, 64,150 bits
+   * - Cluster interval x lanes, search stage x lanes
+     - <= 160, <= 1,280
+     - 55.2 and 628 at 4 lanes
+   * - Mutants caught, engine and top (all, control)
+     - >= 85%, >= 70%
+     - 86.7% and 85%; 100% and 90% (top: 100% and 95%)
+   * - Coverage, engine and top (lines, branches)
+     - >= 90%
+     - 99.5% and 99.1%; 99.5% and 98.8%
+
+The README gives the full table of targets and results for both designs.
+
+Listed misses
+-------------
+
+- ``balaton_csu_eco:frozen:run`` (``signoff/pending``, a tool row): the
+  sign-off command's frozen check stops on "frozen.start is the final layout
+  itself", because the ECO leaves the routed top as it was, its DEF and
+  netlist the frozen ones byte for byte. Sign-off 1.6d stops the same way.
+  ``make balaton_csu-eco-unchanged`` compares both files with the frozen top
+  and stands in; it passed in the release run. Because of this row the
+  released block's own level was not run under the release bars. Every
+  other check of that level passed.
+- The written arguments for mutants 8 and 11 and the bound of 102 were not
+  worked through again on the patched RTL; for the ECO'd engine those three
+  survivors are unexplained (``proofs/README.rst``).
+
+Known limitations
+-----------------
+
+- The coarse two-hit step searches even pixels only. In the reference model
+  it misses about 6% of column pairs and 7% of row pairs that lie at least
+  2 px apart; about two thirds of those clusters are flagged.
+- Hits within a pixel of the map edge are placed up to 0.6 px inward,
+  because the template's norm counts the part of the template that lies off
+  the map.
+- With the saturation flag set, a saturated hit centre can split one hit
+  into two (design review, row E2).
+- The SRAMs have typical-only timing views (timed under a 10% derate) and no
+  layout, and their power is the specification's estimate: every timing
+  figure through them, every power figure and every IR figure is an
+  estimate, and they are empty cells in the GDS.
+- The top's IR analysis rests on the bump plan that the specification
+  assumes (the integration notes, section Supplies and bumps).
+- The engine's VSS drop leaves 0.015% of its 0.5% share, at the SRAM clock
+  buffer beside ``u_tmpl_a``.
+- The engine's minimum period in its SS view is 919 ps, 24 ps inside the
+  943 ps clock.
+- The top registers get the clock up to 17 ps before the engines' mean at
+  SS, because the trunk shares the row channel's tracks with the bus
+  repeaters. Flat timing passes with it.
+- 781 buffers from the router's crosstalk repair stay in the top; no limit
+  asks for them.
+- Eight mutants of the frozen design pass every bench run. Seven change no
+  output; of those, mutants 8 and 11 and part of 102 rest on written
+  arguments and the rest on proofs. Mutant 97 changes only a record latency
+  that the interface leaves free (``proofs/README.rst``). The ECO'd engine's
+  own draw was not taken through the same proofs.
+- The sign-off command's lock check has nothing to compare in a clean
+  checkout, which holds no locked limits beside it, and reads not
+  applicable there.
