@@ -146,9 +146,9 @@ Listed misses
   and stands in; it passed in the release run. Because of this row the
   released block's own level was not run under the release bars. Every
   other check of that level passed.
-- The written arguments for mutants 8 and 11 and the bound of 102 were not
-  worked through again on the patched RTL; for the ECO'd engine those three
-  survivors are unexplained (``proofs/README.rst``).
+- Mutants 8 and 11 and the bound of 102 rest on written arguments, worked
+  through for the frozen and the patched RTL, that no tool checks
+  (``proofs/README.rst``).
 
 Known limitations
 -----------------
@@ -180,7 +180,8 @@ Known limitations
   output; of those, mutants 8 and 11 and part of 102 rest on written
   arguments and the rest on proofs. Mutant 97 changes only a record latency
   that the interface leaves free (``proofs/README.rst``). The ECO'd engine's
-  own draw was not taken through the same proofs.
+  draw leaves the same eight at the same statements; ``make proofs-eco``
+  runs the same proofs on the patched RTL.
 - The sign-off command's lock check has nothing to compare in a clean
   checkout, which holds no locked limits beside it, and reads not
   applicable there.
