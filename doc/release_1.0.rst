@@ -12,7 +12,9 @@ Every figure below comes from one ``make signoff`` on a clean checkout of
 commit 1aee30d, in an empty build folder, which rebuilt both levels of both
 designs to GDS from the committed files and ran the whole sign-off of each
 level and the project's own checks. It ended with status 0 after 2 h 47 min.
-Later commits add this note, the README's figures, the ECO'd top's rows of
+Later commits add this note and other documents (the README's figures, the
+integration notes' figures, the tool notes, the run records and the
+arguments for the surviving mutants), the ECO'd top's rows of
 ``runs/signoff.csv`` that the same run wrote, a reworded last line of ``make
 signoff``, and the proofs of the surviving mutants on the patched RTL
 (``make proofs-eco``, run on commit 07fd607, with a third patch in ``eco/``
