@@ -285,12 +285,19 @@ balaton_csu-signoff-after-engine: $(TOP)/final.gds | csu_engine-signoff
 # mutant; a broken copy passes only when its check fails (proofs/README.rst).
 .PHONY: proofs
 
+# The proofs of the tree at $(1), on that tree's RTL. The .sby files read
+# their mutants from build/proofs of the same tree.
+PROOFS := result_sequence result_divisor projection_gate
+define run_proofs
+rm -rf $(1)/$(BUILD)/proofs
+cd $(1) && python3 proofs/mutants.py $(BUILD)/proofs/mutants
+for proof in $(PROOFS); do \
+  (cd $(1)/proofs && sby -f -j 4 --prefix ../$(BUILD)/proofs/$$proof $$proof.sby) || exit 1; \
+done
+endef
+
 proofs:
-	rm -rf $(BUILD)/proofs
-	python3 proofs/mutants.py $(BUILD)/proofs/mutants
-	cd proofs && sby -f -j 4 --prefix ../$(BUILD)/proofs/result_sequence result_sequence.sby
-	cd proofs && sby -f -j 4 --prefix ../$(BUILD)/proofs/result_divisor result_divisor.sby
-	cd proofs && sby -f -j 4 --prefix ../$(BUILD)/proofs/projection_gate projection_gate.sby
+	$(call run_proofs,.)
 
 # CONTINUOUS INTEGRATION
 # scripts/ci.sh runs the steps below in turn, past any failure, and counts them.

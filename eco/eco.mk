@@ -40,8 +40,9 @@ $(ECO)/tree.done: $(ECO)/tree.sum
 # The same script, settings and constraints as the frozen engine.
 eco_rtl = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
+# Synthesis follows the patched RTL alone, not the rest of the copied tree.
 $(ECO_ENGINE)/synth.sum: $(ECO)/tree.done FORCE
-	$(call stamp,$(ECO)/tree.done constraints/csu_engine_func.sdc $(SYNTH_SCRIPT) $(COMMON))
+	$(call stamp,$(eco_rtl) constraints/csu_engine_func.sdc $(SYNTH_SCRIPT) $(COMMON))
 
 $(ECO_ENGINE)/synth.v: $(ECO_ENGINE)/synth.sum
 	SYNTH_TOP=csu_engine SYNTH_OUT=$(ECO_ENGINE) SYNTH_FILES="$(eco_rtl)" SYNTH_BLACKBOXES="" \
@@ -110,11 +111,7 @@ csu_engine-eco-area: $(ECO_ENGINE)/final.odb
 # miter takes the ECO's new input and output (eco/0003).
 .PHONY: proofs-eco
 proofs-eco: $(ECO)/tree.done
-	rm -rf $(ECO_TREE)/build/proofs
-	cd $(ECO_TREE) && python3 proofs/mutants.py build/proofs/mutants
-	cd $(ECO_TREE)/proofs && sby -f -j 4 --prefix ../build/proofs/result_sequence result_sequence.sby
-	cd $(ECO_TREE)/proofs && sby -f -j 4 --prefix ../build/proofs/result_divisor result_divisor.sby
-	cd $(ECO_TREE)/proofs && sby -f -j 4 --prefix ../build/proofs/projection_gate projection_gate.sby
+	$(call run_proofs,$(ECO_TREE))
 
 # PROJECT CHECKS
 # The frozen engine's checks on the ECO'd layout: Vt mix, layers, macros
