@@ -16,7 +16,8 @@ Later commits add this note and other documents (the README's figures, the
 integration notes' figures, the tool notes, the run records and the
 arguments for the surviving mutants), the ECO'd top's rows of
 ``runs/signoff.csv`` that the same run wrote, a reworded last line of ``make
-signoff``, and the proofs of the surviving mutants on the patched RTL
+signoff``, one proofs recipe shared by both trees, a synthesis stamp of the
+ECO'd engine over its patched RTL alone, and the proofs of the surviving mutants on the patched RTL
 (``make proofs-eco``, run on commit 07fd607, with a third patch in ``eco/``
 that changes only the proofs' copy of a miter); the design, the constraints
 and the flow are those of the release commit.

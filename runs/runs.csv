@@ -19,7 +19,11 @@ make_signoff_engine,csu_engine,signoff,35.2,0,14.0,0,0,7524.1,closure_signoff.rs
 make_signoff_top,balaton_csu,signoff,39.8,0,14.3,0,0,2815.5,closure_signoff.rst
 make_signoff_eco_engine_first,csu_engine_eco,signoff,35.2,0,11.3,0,0,7652.4,eco_saturation_threshold.rst
 make_signoff_eco_engine,csu_engine_eco,signoff,35.2,0,11.3,0,0,7647.9,eco_saturation_threshold.rst
-release_1.0_csu_engine,csu_engine,signoff,35.2,0,14.0,0,0,7524.1,eco_saturation_threshold.rst
-release_1.0_balaton_csu,balaton_csu,signoff,39.8,0,14.3,0,0,2815.5,eco_saturation_threshold.rst
-release_1.0_csu_engine_eco,csu_engine_eco,signoff,35.2,0,11.3,0,0,7647.9,eco_saturation_threshold.rst
-release_1.0_balaton_csu_eco,balaton_csu_eco,signoff,39.8,0,14.3,0,0,2815.5,eco_saturation_threshold.rst
+frozen_check_retry_d97704f,balaton_csu_eco,signoff,,,,,,,release_1.0.rst
+release_call_1fbe435_refused,csu_engine,signoff,,,,,,,release_1.0.rst
+release_call_1fbe435_refused,csu_engine_eco,signoff,,,,,,,release_1.0.rst
+release_1.0_csu_engine,csu_engine,signoff,35.2,0,14.0,0,0,7524.1,release_1.0.rst
+release_1.0_balaton_csu,balaton_csu,signoff,39.8,0,14.3,0,0,2815.5,release_1.0.rst
+release_1.0_csu_engine_eco,csu_engine_eco,signoff,35.2,0,11.3,0,0,7647.9,release_1.0.rst
+release_1.0_balaton_csu_eco,balaton_csu_eco,signoff,39.8,0,14.3,0,0,2815.5,release_1.0.rst
+proofs_eco_07fd607,csu_engine_eco,proofs,,,,,,,release_1.0.rst
