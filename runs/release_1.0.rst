@@ -2,8 +2,9 @@ Release 1.0: the runs
 =====================
 
 The runs that decided release 1.0 (``doc/release_1.0.rst``), in the order
-they ran, failed ones included. Figures of the layouts are in the README and
-in the ECO run record.
+they ran, failed ones included. Figures of the layouts are in the project
+overview (Balaton-CSU, section Targets and results) and in the ECO run
+record.
 
 Frozen check of the ECO'd top, tried again
 ------------------------------------------
