@@ -40,7 +40,8 @@ rtl_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys
 ENGINE_RTL := $(call rtl_of,designs/csu_engine.json)
 TOP_RTL := $(call rtl_of,designs/balaton_csu.json)
 COMMON := flow/common/platform.tcl flow/common/setup.tcl flow/common/scan.tcl tools/tools.mk
-ENGINE_VIEWS := $(ENGINE)/views/csu_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/views/csu_engine_$(corner).lib)
+engine_views = $(1)/views/csu_engine.lef $(foreach corner,SS TT FF,$(1)/views/csu_engine_$(corner).lib)
+ENGINE_VIEWS := $(call engine_views,$(ENGINE))
 
 # ENGINE
 csu_engine-synth: $(ENGINE)/synth.v
@@ -60,49 +61,57 @@ $(ENGINE)/synth.v: $(ENGINE)/synth.sum
 	SYNTH_TOP=csu_engine SYNTH_OUT=$(ENGINE) SYNTH_FILES="$(ENGINE_RTL)" SYNTH_BLACKBOXES="" \
 	  SYNTH_SDC=constraints/csu_engine_func.sdc $(SYNTH_RUN) > $(ENGINE)/synth.log 2>&1
 
-$(ENGINE)/floorplan.sum: $(ENGINE)/synth.v FORCE
-	$(call stamp,$(ENGINE)/synth.v constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/floorplan.tcl $(COMMON))
+# ENGINE LAYOUT
+# The stages from the synthesized netlist in folder $(1) to the routed
+# engine, its views and its GDS. File $(2) holds the settings of another
+# outline over the flow's own (none for release 1.0).
+define engine_layout
+$(1)/floorplan.sum: $(1)/synth.v FORCE
+	$$(call stamp,$(1)/synth.v constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/floorplan.tcl $(2) $$(COMMON))
 
-$(ENGINE)/pdn.sum: $(ENGINE)/floorplan.odb FORCE
-	$(call stamp,$(ENGINE)/floorplan.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/pdn.tcl $(COMMON))
+$(1)/pdn.sum: $(1)/floorplan.odb FORCE
+	$$(call stamp,$(1)/floorplan.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/pdn.tcl $(2) $$(COMMON))
 
-$(ENGINE)/place.sum: $(ENGINE)/pdn.odb FORCE
-	$(call stamp,$(ENGINE)/pdn.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/place.tcl $(COMMON))
+$(1)/place.sum: $(1)/pdn.odb FORCE
+	$$(call stamp,$(1)/pdn.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/place.tcl $(2) $$(COMMON))
 
-$(ENGINE)/clock.sum: $(ENGINE)/place.odb FORCE
-	$(call stamp,$(ENGINE)/place.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/clock.tcl $(COMMON))
+$(1)/clock.sum: $(1)/place.odb FORCE
+	$$(call stamp,$(1)/place.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/clock.tcl $(2) $$(COMMON))
 
-$(ENGINE)/route.sum: $(ENGINE)/clock.odb FORCE
-	$(call stamp,$(ENGINE)/clock.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/route.tcl $(COMMON))
+$(1)/route.sum: $(1)/clock.odb FORCE
+	$$(call stamp,$(1)/clock.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/route.tcl $(2) $$(COMMON))
 
-$(ENGINE)/final.sum: $(ENGINE)/route.odb FORCE
-	$(call stamp,$(ENGINE)/route.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/final.tcl $(COMMON))
+$(1)/final.sum: $(1)/route.odb FORCE
+	$$(call stamp,$(1)/route.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/final.tcl $(2) $$(COMMON))
 
-$(ENGINE)/views.sum: $(ENGINE)/final.odb FORCE
-	$(call stamp,$(ENGINE)/final.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/views.tcl $(COMMON))
+$(1)/views.sum: $(1)/final.odb FORCE
+	$$(call stamp,$(1)/final.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/views.tcl $(2) $$(COMMON))
 
-$(ENGINE)/%.odb: $(ENGINE)/%.sum
-	$(PNR_RUN) flow/csu_engine/$*.tcl > $(ENGINE)/$*.log 2>&1
+$(1)/%.odb: $(1)/%.sum
+	FLOW_BUILD=$(1) FLOW_SETTINGS=$(2) $$(PNR_RUN) flow/csu_engine/$$*.tcl > $(1)/$$*.log 2>&1
 
 # Views of the routed engine, with extracted parasitics: the abstract, the
 # netlist, and Liberty and SPEF for each corner. One session a corner: with
 # several corners loaded, every view would get the slow clock-to-output.
-$(ENGINE)/views/csu_engine.lef: $(ENGINE)/views.sum
+$(1)/views/csu_engine.lef: $(1)/views.sum
 	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner $(PNR_RUN) flow/csu_engine/views.tcl > $(ENGINE)/views_$$corner.log 2>&1 || exit 1; \
+	  VIEW_CORNER=$$$$corner FLOW_BUILD=$(1) FLOW_SETTINGS=$(2) $$(PNR_RUN) flow/csu_engine/views.tcl > $(1)/views_$$$$corner.log 2>&1 || exit 1; \
 	done
 
 # GDS
 # KLayout streams the final DEF with the platform's layer map and merges the
 # cells' layout. The SRAMs ship without layout and stay black boxes.
-$(ENGINE)/gds.sum: $(ENGINE)/final.odb FORCE
-	$(call stamp,$(ENGINE)/final.def $(ENGINE)/final.files flow/common/stream_gds.py)
+$(1)/gds.sum: $(1)/final.odb FORCE
+	$$(call stamp,$(1)/final.def $(1)/final.files flow/common/stream_gds.py)
 
-$(ENGINE)/final.gds: $(ENGINE)/gds.sum
-	klayout -zz -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd files=$(ENGINE)/final.files \
-	  -rd def_file=$(ENGINE)/final.def -rd top=csu_engine -rd gds_file=$(ENGINE)/final.partial.gds -rd black_boxes='fakeram.*' \
-	  -r flow/common/stream_gds.py > $(ENGINE)/gds.log 2>&1
-	mv $(ENGINE)/final.partial.gds $@
+$(1)/final.gds: $(1)/gds.sum
+	klayout -zz -rd tech=$$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd files=$(1)/final.files \
+	  -rd def_file=$(1)/final.def -rd top=csu_engine -rd gds_file=$(1)/final.partial.gds -rd black_boxes='fakeram.*' \
+	  -r flow/common/stream_gds.py > $(1)/gds.log 2>&1
+	mv $(1)/final.partial.gds $$@
+endef
+
+$(eval $(call engine_layout,$(ENGINE),))
 
 # EQUIVALENCE
 # The placed netlist for CI, and the final one for sign-off, each against the RTL.
@@ -148,46 +157,55 @@ balaton_csu-gds: $(TOP)/final.gds
 # registered, so the default guess of 40% of the period inside each engine
 # matches the budget. The top's units keep their modules, so that the
 # floorplan can fence them into their columns by name.
+TOP_UNITS := csu_reset_ctrl csu_ingress csu_distributor csu_config_decoder csu_merger
 $(TOP)/synth.sum: FORCE
 	$(call stamp,$(TOP_RTL) constraints/balaton_csu_func.sdc $(SYNTH_SCRIPT) $(COMMON))
 
 $(TOP)/synth.v: $(TOP)/synth.sum
 	SYNTH_TOP=balaton_csu SYNTH_OUT=$(TOP) SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES="csu_engine" \
-	  SYNTH_KEEP="csu_reset_ctrl csu_ingress csu_distributor csu_config_decoder csu_merger" \
+	  SYNTH_KEEP="$(TOP_UNITS)" \
 	  SYNTH_SDC=constraints/balaton_csu_func.sdc $(SYNTH_RUN) > $(TOP)/synth.log 2>&1
 
-$(TOP)/floorplan.sum: $(TOP)/synth.v $(ENGINE)/views/csu_engine.lef FORCE
-	$(call stamp,$(TOP)/synth.v $(ENGINE_VIEWS) constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/floorplan.tcl $(COMMON))
+# TOP LAYOUT
+# The stages from the synthesized netlist in folder $(1) to the routed top
+# and its GDS, around the engine of folder $(2), with the settings file $(3)
+# of another outline over the flow's own (none for release 1.0).
+define top_layout
+$(1)/floorplan.sum: $(1)/synth.v $(2)/views/csu_engine.lef FORCE
+	$$(call stamp,$(1)/synth.v $(call engine_views,$(2)) constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/floorplan.tcl $(3) $$(COMMON))
 
-$(TOP)/pdn.sum: $(TOP)/floorplan.odb FORCE
-	$(call stamp,$(TOP)/floorplan.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/pdn.tcl $(COMMON))
+$(1)/pdn.sum: $(1)/floorplan.odb FORCE
+	$$(call stamp,$(1)/floorplan.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/pdn.tcl $(3) $$(COMMON))
 
-$(TOP)/place.sum: $(TOP)/pdn.odb FORCE
-	$(call stamp,$(TOP)/pdn.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/place.tcl flow/balaton_csu/fences.tcl flow/balaton_csu/repeaters.tcl $(COMMON))
+$(1)/place.sum: $(1)/pdn.odb FORCE
+	$$(call stamp,$(1)/pdn.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/place.tcl flow/balaton_csu/fences.tcl flow/balaton_csu/repeaters.tcl $(3) $$(COMMON))
 
 # The trunk balances the top registers to the engines' insertion delay, so
 # the clock stage also follows the engines' timing views.
-$(TOP)/clock.sum: $(TOP)/place.odb FORCE
-	$(call stamp,$(TOP)/place.odb $(ENGINE_VIEWS) constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/clock.tcl flow/balaton_csu/fences.tcl $(COMMON))
+$(1)/clock.sum: $(1)/place.odb FORCE
+	$$(call stamp,$(1)/place.odb $(call engine_views,$(2)) constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/clock.tcl flow/balaton_csu/fences.tcl flow/balaton_csu/arrival.tcl $(3) $$(COMMON))
 
-$(TOP)/route.sum: $(TOP)/clock.odb FORCE
-	$(call stamp,$(TOP)/clock.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/route.tcl flow/balaton_csu/fences.tcl $(COMMON))
+$(1)/route.sum: $(1)/clock.odb FORCE
+	$$(call stamp,$(1)/clock.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/route.tcl flow/balaton_csu/fences.tcl $(3) $$(COMMON))
 
-$(TOP)/final.sum: $(TOP)/route.odb FORCE
-	$(call stamp,$(TOP)/route.odb constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/final.tcl $(COMMON))
+$(1)/final.sum: $(1)/route.odb FORCE
+	$$(call stamp,$(1)/route.odb $(call engine_views,$(2)) constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/final.tcl flow/balaton_csu/arrival.tcl $(3) $$(COMMON))
 
-$(TOP)/%.odb: $(TOP)/%.sum
-	$(PNR_RUN) flow/balaton_csu/$*.tcl > $(TOP)/$*.log 2>&1
+$(1)/%.odb: $(1)/%.sum
+	FLOW_BUILD=$(1) FLOW_SETTINGS=$(3) $$(PNR_RUN) flow/balaton_csu/$$*.tcl > $(1)/$$*.log 2>&1
 
 # The top's GDS takes in each engine's own GDS in place of its abstract.
-$(TOP)/gds.sum: $(TOP)/final.odb $(ENGINE)/final.gds FORCE
-	$(call stamp,$(TOP)/final.def $(TOP)/final.files $(ENGINE)/final.gds flow/common/stream_gds.py)
+$(1)/gds.sum: $(1)/final.odb $(2)/final.gds FORCE
+	$$(call stamp,$(1)/final.def $(1)/final.files $(2)/final.gds flow/common/stream_gds.py)
 
-$(TOP)/final.gds: $(TOP)/gds.sum
-	klayout -zz -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd files=$(TOP)/final.files \
-	  -rd def_file=$(TOP)/final.def -rd top=balaton_csu -rd gds_file=$(TOP)/final.partial.gds -rd black_boxes='fakeram.*' \
-	  -r flow/common/stream_gds.py > $(TOP)/gds.log 2>&1
-	mv $(TOP)/final.partial.gds $@
+$(1)/final.gds: $(1)/gds.sum
+	klayout -zz -rd tech=$$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd files=$(1)/final.files \
+	  -rd def_file=$(1)/final.def -rd top=balaton_csu -rd gds_file=$(1)/final.partial.gds -rd black_boxes='fakeram.*' \
+	  -r flow/common/stream_gds.py > $(1)/gds.log 2>&1
+	mv $(1)/final.partial.gds $$@
+endef
+
+$(eval $(call top_layout,$(TOP),$(ENGINE),))
 
 # Bump feed points of the power grid, printed for the [power] table of the
 # sign-off configuration.
@@ -357,31 +375,41 @@ $(CELL_MODELS): scripts/xcheck.tcl flow/common/platform.tcl
 	@mkdir -p $(dir $@)
 	tclsh scripts/xcheck.tcl $@
 
-# Netlist and scan chains of each level's layout
+# Netlist and scan chains of a layout, from the database that the rule's
+# first prerequisite names
+define layout_netlist
+@mkdir -p $(dir $@)
+SCAN_DB=$< SCAN_NETLIST=$@ SCAN_CHAINS=$(@:.v=.chains) $(PNR_RUN) scripts/scan_sim.tcl > $(@:.v=.log) 2>&1 \
+  || { grep -h "^FAIL" $(@:.v=.log); rm -f $@; exit 1; }
+endef
+
+# Parasitics of a layout: extracted when it is routed
+define layout_spef
+@mkdir -p $(dir $@)
+FLAT_EXPORT=$< FLAT_SPEF=$@ $(PNR_RUN) scripts/flat_timing.tcl > $(@:.spef=.spef.log) 2>&1 \
+  || { grep -h "^FAIL" $(@:.spef=.spef.log); rm -f $@; exit 1; }
+endef
+
+# The scan tables of both levels' chains, for the scan shift bench
+define scan_tables
+SCAN_TABLES=$@ SCAN_TOP_CHAINS=$(TOP_NETLIST:.v=.chains) SCAN_ENGINE_CHAINS=$(ENGINE_NETLIST:.v=.chains) \
+  tclsh scripts/scan_sim.tcl || { rm -f $@; exit 1; }
+endef
+
 $(CHECK_DIR)/layout/csu_engine.%.v: $(ENGINE)/%.odb scripts/scan_sim.tcl
-	@mkdir -p $(dir $@)
-	SCAN_DB=$< SCAN_NETLIST=$@ SCAN_CHAINS=$(@:.v=.chains) $(PNR_RUN) scripts/scan_sim.tcl > $(@:.v=.log) 2>&1 \
-	  || { grep -h "^FAIL" $(@:.v=.log); rm -f $@; exit 1; }
+	$(layout_netlist)
 
 $(CHECK_DIR)/layout/balaton_csu.%.v: $(TOP)/%.odb scripts/scan_sim.tcl
-	@mkdir -p $(dir $@)
-	SCAN_DB=$< SCAN_NETLIST=$@ SCAN_CHAINS=$(@:.v=.chains) $(PNR_RUN) scripts/scan_sim.tcl > $(@:.v=.log) 2>&1 \
-	  || { grep -h "^FAIL" $(@:.v=.log); rm -f $@; exit 1; }
+	$(layout_netlist)
 
 $(SCAN_TABLES): $(TOP_NETLIST) $(ENGINE_NETLIST) scripts/scan_sim.tcl
-	SCAN_TABLES=$@ SCAN_TOP_CHAINS=$(TOP_NETLIST:.v=.chains) SCAN_ENGINE_CHAINS=$(ENGINE_NETLIST:.v=.chains) \
-	  tclsh scripts/scan_sim.tcl || { rm -f $@; exit 1; }
+	$(scan_tables)
 
-# Parasitics of each level's layout: extracted when it is routed
 $(CHECK_DIR)/layout/csu_engine.%.spef: $(ENGINE)/%.odb scripts/flat_timing.tcl
-	@mkdir -p $(dir $@)
-	FLAT_EXPORT=$< FLAT_SPEF=$@ $(PNR_RUN) scripts/flat_timing.tcl > $(@:.spef=.spef.log) 2>&1 \
-	  || { grep -h "^FAIL" $(@:.spef=.spef.log); rm -f $@; exit 1; }
+	$(layout_spef)
 
 $(CHECK_DIR)/layout/balaton_csu.%.spef: $(TOP)/%.odb scripts/flat_timing.tcl
-	@mkdir -p $(dir $@)
-	FLAT_EXPORT=$< FLAT_SPEF=$@ $(PNR_RUN) scripts/flat_timing.tcl > $(@:.spef=.spef.log) 2>&1 \
-	  || { grep -h "^FAIL" $(@:.spef=.spef.log); rm -f $@; exit 1; }
+	$(layout_spef)
 
 # FOUR-STATE RUNS
 # From an all-X start, on the RTL and on the layout netlists of both levels
@@ -440,3 +468,6 @@ balaton_csu-eco-signoff-after-engine: $(ECO_TOP)/final.gds $(ECO)/tree.done | cs
 # HAND-OFF VIEWS
 # The released design, with the ECO'd engines.
 include handoff.mk
+
+# RELEASE 1.1
+include compact.mk

@@ -10,16 +10,18 @@ endif
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := SS TT FF
 
-# The released block takes the ECO'd engine, whose views keep the frozen
-# file names. make handoff HANDOFF_ENGINE=build/csu_engine hands off the
-# frozen design.
+# Release 1.0 takes the ECO'd engine, whose views keep the frozen file
+# names, in the frozen top. make handoff HANDOFF_ENGINE=build/csu_engine
+# hands off the frozen design, and make handoff-compact release 1.1.
+HANDOFF_TOP ?= $(TOP)
+HANDOFF_TOP_ENGINE ?= $(ENGINE)
 HANDOFF_ENGINE ?= $(ECO_ENGINE)
 HANDOFF_ENGINE_DEF ?= $(HANDOFF_ENGINE)/final.def
 HANDOFF_ENGINE_GDS ?= $(HANDOFF_ENGINE)/final.gds
 HANDOFF_ENGINE_VIEWS := $(addprefix $(HANDOFF_ENGINE)/views/,csu_engine.lef csu_engine.v \
   $(foreach corner,$(VIEW_CORNERS),csu_engine_$(corner).lib csu_engine_$(corner).spef))
 
-TOP_VIEW_FILES := $(addprefix $(TOP)/views/,balaton_csu.lef balaton_csu.v \
+TOP_VIEW_FILES := $(addprefix $(HANDOFF_TOP)/views/,balaton_csu.lef balaton_csu.v \
   $(foreach corner,$(VIEW_CORNERS),balaton_csu_$(corner).lib balaton_csu_$(corner).spef))
 HANDOFF_SDC := $(wildcard constraints/*.sdc)
 HANDOFF_FILES := balaton_csu.gds csu_engine.gds $(notdir $(TOP_VIEW_FILES) $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_SDC)) \
@@ -28,40 +30,40 @@ HANDOFF_FILES := balaton_csu.gds csu_engine.gds $(notdir $(TOP_VIEW_FILES) $(HAN
 # TOP VIEWS
 # The top's timing models take the engine's models of HANDOFF_ENGINE, so
 # they follow those as well as the routed top.
-balaton_csu-views: $(TOP)/views/balaton_csu.lef
+balaton_csu-views: $(HANDOFF_TOP)/views/balaton_csu.lef
 
-$(TOP)/views.sum: $(TOP)/final.odb $(HANDOFF_ENGINE_VIEWS) FORCE
-	$(call stamp,$(TOP)/final.odb $(filter %.lib,$(HANDOFF_ENGINE_VIEWS)) constraints/balaton_csu_func.sdc flow/balaton_csu/views.tcl $(COMMON))
+$(HANDOFF_TOP)/views.sum: $(HANDOFF_TOP)/final.odb $(HANDOFF_ENGINE_VIEWS) FORCE
+	$(call stamp,$(HANDOFF_TOP)/final.odb $(filter %.lib,$(HANDOFF_ENGINE_VIEWS)) constraints/balaton_csu_func.sdc flow/balaton_csu/views.tcl $(COMMON))
 
-$(TOP)/views/balaton_csu.lef: $(TOP)/views.sum
+$(HANDOFF_TOP)/views/balaton_csu.lef: $(HANDOFF_TOP)/views.sum
 	rm -f $@
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_ENGINE=$(HANDOFF_ENGINE) $(PNR_RUN) flow/balaton_csu/views.tcl > $(TOP)/views_$$corner.log 2>&1 \
-	    || { rm -f $@; exit 1; }; \
+	  VIEW_CORNER=$$corner VIEW_ENGINE=$(HANDOFF_ENGINE) FLOW_BUILD=$(HANDOFF_TOP) $(PNR_RUN) flow/balaton_csu/views.tcl \
+	    > $(HANDOFF_TOP)/views_$$corner.log 2>&1 || { rm -f $@; exit 1; }; \
 	done
 
 # The other views come with the abstract.
-$(filter-out %.lef,$(TOP_VIEW_FILES)): $(TOP)/views/balaton_csu.lef ;
+$(filter-out %.lef,$(TOP_VIEW_FILES)): $(HANDOFF_TOP)/views/balaton_csu.lef ;
 
 # TOP GDS
-# The routed top's GDS holds the frozen engine. With another engine its
-# layout is merged again from the top's DEF, in place of the frozen one.
-# The stamp names the engine's files, so that a change of engine streams
-# the top again.
-$(HANDOFF)/gds.sum: $(TOP)/final.gds $(HANDOFF_ENGINE_GDS) $(HANDOFF_ENGINE)/views/csu_engine.lef FORCE
-	$(call stamp,$(TOP)/final.gds $(HANDOFF_ENGINE_GDS) $(HANDOFF_ENGINE)/views/csu_engine.lef)
+# The routed top's GDS holds the engine that it was built with. With another
+# engine its layout is merged again from the top's DEF, in place of that
+# one. The stamp names the engine's files, so that a change of engine
+# streams the top again.
+$(HANDOFF)/gds.sum: $(HANDOFF_TOP)/final.gds $(HANDOFF_ENGINE_GDS) $(HANDOFF_ENGINE)/views/csu_engine.lef FORCE
+	$(call stamp,$(HANDOFF_TOP)/final.gds $(HANDOFF_ENGINE_GDS) $(HANDOFF_ENGINE)/views/csu_engine.lef)
 
 $(HANDOFF)/balaton_csu.gds: $(HANDOFF)/gds.sum
-ifeq ($(abspath $(HANDOFF_ENGINE)),$(abspath $(ENGINE)))
-	cp $(TOP)/final.gds $@
+ifeq ($(abspath $(HANDOFF_ENGINE)),$(abspath $(HANDOFF_TOP_ENGINE)))
+	cp $(HANDOFF_TOP)/final.gds $@
 else
 	awk -v lef=$(abspath $(HANDOFF_ENGINE)/views/csu_engine.lef) -v gds=$(abspath $(HANDOFF_ENGINE_GDS)) \
 	  '$$1 == "lef" && $$2 ~ /\/csu_engine\.lef$$/ { $$2 = lef; found++ } \
 	   $$1 == "gds" && $$2 ~ /\/csu_engine\/final\.gds$$/ { $$2 = gds; found++ } \
-	   { print } END { exit found != 2 }' $(TOP)/final.files > $(HANDOFF)/balaton_csu.files \
-	  || { echo "handoff: $(TOP)/final.files names no engine LEF and GDS"; exit 1; }
+	   { print } END { exit found != 2 }' $(HANDOFF_TOP)/final.files > $(HANDOFF)/balaton_csu.files \
+	  || { echo "handoff: $(HANDOFF_TOP)/final.files names no engine LEF and GDS"; exit 1; }
 	klayout -zz -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd files=$(HANDOFF)/balaton_csu.files \
-	  -rd def_file=$(TOP)/final.def -rd top=balaton_csu -rd gds_file=$@.partial -rd black_boxes='fakeram.*' \
+	  -rd def_file=$(HANDOFF_TOP)/final.def -rd top=balaton_csu -rd gds_file=$@.partial -rd black_boxes='fakeram.*' \
 	  -r flow/common/stream_gds.py > $(HANDOFF)/gds.log 2>&1
 	mv $@.partial $@
 endif
@@ -75,7 +77,8 @@ Balaton-CSU hand-off views
 
 This folder holds the views of the routed block ``balaton_csu`` and of its
 engine partition ``csu_engine``, built by ``make handoff`` from the routed
-databases. The engine views were taken from ``$(HANDOFF_ENGINE)``.
+databases. The top was taken from ``$(HANDOFF_TOP)`` and the engine views
+from ``$(HANDOFF_ENGINE)``.
 
 .. list-table::
    :header-rows: 1
@@ -119,11 +122,11 @@ $(HANDOFF):
 	mkdir -p $@
 
 handoff: export HANDOFF_NOTE = $(HANDOFF_README)
-handoff: $(TOP_VIEW_FILES) $(TOP)/final.odb $(HANDOFF)/balaton_csu.gds $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_ENGINE_GDS) | $(HANDOFF)
+handoff: $(TOP_VIEW_FILES) $(HANDOFF_TOP)/final.odb $(HANDOFF)/balaton_csu.gds $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_ENGINE_GDS) | $(HANDOFF)
 	cd $(HANDOFF) && rm -f $(filter-out balaton_csu.gds,$(HANDOFF_FILES))
 	cp $(TOP_VIEW_FILES) $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_SDC) $(HANDOFF)/
 	cp $(HANDOFF_ENGINE_GDS) $(HANDOFF)/csu_engine.gds
-	BUDGET_BLOCK=balaton_csu BUDGET_DEF=$(TOP)/final.def BUDGET_OUT=$(HANDOFF) tclsh scripts/port_budgets.tcl
+	BUDGET_BLOCK=balaton_csu BUDGET_DEF=$(HANDOFF_TOP)/final.def BUDGET_OUT=$(HANDOFF) tclsh scripts/port_budgets.tcl
 	BUDGET_BLOCK=csu_engine BUDGET_DEF=$(HANDOFF_ENGINE_DEF) BUDGET_OUT=$(HANDOFF) tclsh scripts/port_budgets.tcl
 	printf '%s\n' "$$HANDOFF_NOTE" > $(HANDOFF)/README.rst
 	$(HANDOFF_CHECKS)
@@ -160,3 +163,14 @@ endef
 
 handoff-check:
 	$(HANDOFF_CHECKS)
+
+# RELEASE 1.1
+# The compact top with the compact engines, in a folder of its own.
+.PHONY: handoff-compact handoff-compact-check
+HANDOFF_COMPACT = HANDOFF=$(BUILD)/handoff_compact HANDOFF_TOP=$(BUILD)/compact/balaton_csu \
+  HANDOFF_TOP_ENGINE=$(BUILD)/compact/csu_engine HANDOFF_ENGINE=$(BUILD)/compact/csu_engine
+handoff-compact:
+	$(MAKE) --no-print-directory handoff $(HANDOFF_COMPACT)
+
+handoff-compact-check:
+	$(MAKE) --no-print-directory handoff-check $(HANDOFF_COMPACT)

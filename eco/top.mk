@@ -77,31 +77,23 @@ ECO_ENGINE_SPEF := $(ECO_ENGINE_NETLIST:.v=.spef)
 ECO_TOP_SPEF := $(ECO_TOP_NETLIST:.v=.spef)
 ECO_SRAM_MODELS := $(ECO_TREE)/tb/models/fakeram_256x64.sv $(ECO_TREE)/tb/models/fakeram7_128x64.sv
 
-# Netlist and scan chains of each level's layout
+# Netlist, scan chains and extracted parasitics of each level's layout
 $(ECO_ENGINE_NETLIST): $(ECO_ENGINE)/final.odb scripts/scan_sim.tcl
-	@mkdir -p $(dir $@)
-	SCAN_DB=$< SCAN_NETLIST=$@ SCAN_CHAINS=$(@:.v=.chains) $(PNR_RUN) scripts/scan_sim.tcl > $(@:.v=.log) 2>&1 \
-	  || { grep -h "^FAIL" $(@:.v=.log); rm -f $@; exit 1; }
+	$(layout_netlist)
 
 $(ECO_TOP_NETLIST): $(ECO_TOP)/final.odb scripts/scan_sim.tcl
-	@mkdir -p $(dir $@)
-	SCAN_DB=$< SCAN_NETLIST=$@ SCAN_CHAINS=$(@:.v=.chains) $(PNR_RUN) scripts/scan_sim.tcl > $(@:.v=.log) 2>&1 \
-	  || { grep -h "^FAIL" $(@:.v=.log); rm -f $@; exit 1; }
+	$(layout_netlist)
 
+$(ECO_SCAN_TABLES): TOP_NETLIST := $(ECO_TOP_NETLIST)
+$(ECO_SCAN_TABLES): ENGINE_NETLIST := $(ECO_ENGINE_NETLIST)
 $(ECO_SCAN_TABLES): $(ECO_TOP_NETLIST) $(ECO_ENGINE_NETLIST) scripts/scan_sim.tcl
-	SCAN_TABLES=$@ SCAN_TOP_CHAINS=$(ECO_TOP_NETLIST:.v=.chains) SCAN_ENGINE_CHAINS=$(ECO_ENGINE_NETLIST:.v=.chains) \
-	  tclsh scripts/scan_sim.tcl || { rm -f $@; exit 1; }
+	$(scan_tables)
 
-# Extracted parasitics of each level's layout
 $(ECO_ENGINE_SPEF): $(ECO_ENGINE)/final.odb scripts/flat_timing.tcl
-	@mkdir -p $(dir $@)
-	FLAT_EXPORT=$< FLAT_SPEF=$@ $(PNR_RUN) scripts/flat_timing.tcl > $(@:.spef=.spef.log) 2>&1 \
-	  || { grep -h "^FAIL" $(@:.spef=.spef.log); rm -f $@; exit 1; }
+	$(layout_spef)
 
 $(ECO_TOP_SPEF): $(ECO_TOP)/final.odb scripts/flat_timing.tcl
-	@mkdir -p $(dir $@)
-	FLAT_EXPORT=$< FLAT_SPEF=$@ $(PNR_RUN) scripts/flat_timing.tcl > $(@:.spef=.spef.log) 2>&1 \
-	  || { grep -h "^FAIL" $(@:.spef=.spef.log); rm -f $@; exit 1; }
+	$(layout_spef)
 
 # Four-state runs on the patched RTL and on the ECO netlists
 xcheck-eco: $(ECO)/tree.done
@@ -109,24 +101,36 @@ xcheck-eco: $(ECO)/tree.done
 	@$(SIM_RUN) $(ECO_TOP_RTL) $(ECO_TREE)/tb/models/*.sv $(ECO_TREE)/tb/xcheck_tb.sv --top xcheck_tb \
 	  > $(ECO_CHECK_DIR)/xcheck_rtl.log 2>&1; $(call check_log,$(ECO_CHECK_DIR)/xcheck_rtl.log,XCHECK)
 
+# The patched benches on the final netlists that CHECK_DIR, ENGINE_NETLIST,
+# TOP_NETLIST and SCAN_TABLES name for each target
+define patched_xcheck_netlist
+@$(SIM_NETLIST_RUN) $(CELL_MODELS) $(ECO_SRAM_MODELS) $(ENGINE_NETLIST) $(TOP_NETLIST) \
+  $(ECO_TREE)/tb/xcheck_tb.sv --top xcheck_tb > $(CHECK_DIR)/xcheck_final.log 2>&1; \
+  $(call check_log,$(CHECK_DIR)/xcheck_final.log,XCHECK)
+endef
+
+define patched_scan_sim
+@$(SIM_NETLIST_RUN) $(CELL_MODELS) $(ECO_SRAM_MODELS) $(ENGINE_NETLIST) $(TOP_NETLIST) $(SCAN_TABLES) \
+  $(ECO_TREE)/tb/scan_tb.sv --top scan_tb > $(CHECK_DIR)/scan_sim.final.log 2>&1; \
+  $(call check_log,$(CHECK_DIR)/scan_sim.final.log,SCAN)
+endef
+
+# The ECO'd layouts take the frozen recipes and the ones above, whose
+# inputs and report folder are set here for these targets alone.
+ECO_LAYOUT_CHECKS := xcheck-netlist-eco scan-sim-eco flat-timing-eco clock-slew-eco
+$(ECO_LAYOUT_CHECKS): CHECK_DIR := $(ECO_CHECK_DIR)
+$(ECO_LAYOUT_CHECKS): ENGINE_NETLIST := $(ECO_ENGINE_NETLIST)
+$(ECO_LAYOUT_CHECKS): TOP_NETLIST := $(ECO_TOP_NETLIST)
+$(ECO_LAYOUT_CHECKS): ENGINE_SPEF := $(ECO_ENGINE_SPEF)
+$(ECO_LAYOUT_CHECKS): TOP_SPEF := $(ECO_TOP_SPEF)
+$(ECO_LAYOUT_CHECKS): SCAN_TABLES := $(ECO_SCAN_TABLES)
+
 xcheck-netlist-eco: $(CELL_MODELS) $(ECO_ENGINE_NETLIST) $(ECO_TOP_NETLIST) $(ECO)/tree.done
-	@$(SIM_NETLIST_RUN) $(CELL_MODELS) $(ECO_SRAM_MODELS) $(ECO_ENGINE_NETLIST) $(ECO_TOP_NETLIST) \
-	  $(ECO_TREE)/tb/xcheck_tb.sv --top xcheck_tb > $(ECO_CHECK_DIR)/xcheck_final.log 2>&1; \
-	  $(call check_log,$(ECO_CHECK_DIR)/xcheck_final.log,XCHECK)
+	$(patched_xcheck_netlist)
 
 # Scan shift through every chain of both levels
 scan-sim-eco: $(CELL_MODELS) $(ECO_ENGINE_NETLIST) $(ECO_TOP_NETLIST) $(ECO_SCAN_TABLES) $(ECO)/tree.done
-	@$(SIM_NETLIST_RUN) $(CELL_MODELS) $(ECO_SRAM_MODELS) $(ECO_ENGINE_NETLIST) $(ECO_TOP_NETLIST) $(ECO_SCAN_TABLES) \
-	  $(ECO_TREE)/tb/scan_tb.sv --top scan_tb > $(ECO_CHECK_DIR)/scan_sim.final.log 2>&1; \
-	  $(call check_log,$(ECO_CHECK_DIR)/scan_sim.final.log,SCAN)
-
-# Flat timing and clock slew run the frozen recipes, whose inputs and
-# report folder are set here for these targets alone.
-flat-timing-eco clock-slew-eco: CHECK_DIR := $(ECO_CHECK_DIR)
-flat-timing-eco clock-slew-eco: ENGINE_NETLIST := $(ECO_ENGINE_NETLIST)
-flat-timing-eco clock-slew-eco: TOP_NETLIST := $(ECO_TOP_NETLIST)
-flat-timing-eco clock-slew-eco: ENGINE_SPEF := $(ECO_ENGINE_SPEF)
-flat-timing-eco clock-slew-eco: TOP_SPEF := $(ECO_TOP_SPEF)
+	$(patched_scan_sim)
 
 flat-timing-eco: $(ECO_ENGINE_NETLIST) $(ECO_TOP_NETLIST) $(ECO_ENGINE_SPEF) $(ECO_TOP_SPEF)
 	$(call flat_runs,scripts/flat_timing.tcl,SS FF,timing)

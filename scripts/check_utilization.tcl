@@ -4,7 +4,9 @@ source scripts/check_common.tcl
 # and repair, so the database is the floorplan with its scan flops swapped in.
 # Where the floorplan fences the logic into regions (the top's columns), the
 # cells of each region count over its own area.
+# The outline's figure, 56% unless CHECK_UTILIZATION gives another
 set target 56.0
+if {[info exists ::env(CHECK_UTILIZATION)]} { set target $::env(CHECK_UTILIZATION) }
 set tolerance 1.0
 
 foreach region [$block getRegions] {

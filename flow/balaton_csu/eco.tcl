@@ -125,7 +125,7 @@ puts "ECO: engine abstract matches the routed top, [llength $eco_shapes] shapes"
 # TIMING WITH THE NEW VIEWS
 # The top's own wires are those of the start layout, so its extracted
 # parasitics serve until a repair changes them.
-read_spef $build_dir/final.spef
+read_spef_corners $build_dir/final.spef
 
 # Returns the setup and hold misses and the electrical violations, and
 # prints each corner's slack.
@@ -258,8 +258,7 @@ if {$repair} {
 
   detailed_route -output_drc $eco_dir/route.drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
-  set antenna_nets [check_antennas -report_file $eco_dir/route.antenna.rpt]
-  if {$antenna_nets != 0} { stop "$antenna_nets nets break the antenna rules" }
+  if {[catch { check_routed_antennas $eco_dir/route.antenna.rpt ECO } message]} { stop $message }
 } else {
   puts "ECO: the start layout meets timing with the new engine views, and is kept as it is"
 }
@@ -277,9 +276,7 @@ foreach gds [concat $cell_gds $block_gds] { puts $manifest "gds [file normalize 
 close $manifest
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_dir/final.spef
-read_spef $eco_dir/final.spef
+read_extracted_timing $eco_dir/final.spef
 report_design_area
 lassign [report_corners final] setup_failed hold_failed electrical
 report_clock_skew
@@ -289,9 +286,5 @@ for {set index 0} {$index < 8} {incr index} {
   puts [format "clock: u_engine%d/clk arrival %.1f ps, slew %.1f ps" $index \
     [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/final.electrical.rpt
-report_checks -path_delay max -group_path_count 10 -format end > $eco_dir/final.setup_ends.rpt
-report_checks -path_delay min -group_path_count 10 -format end > $eco_dir/final.hold_ends.rpt
-report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $eco_dir/final.setup.rpt
-report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} > $eco_dir/final.hold.rpt
+report_final_timing $eco_dir
 if {$repair && ($setup_failed || $hold_failed || $electrical > 0)} { puts "ECO: repaired, still failing" }

@@ -1,4 +1,5 @@
 source flow/balaton_csu/setup.tcl
+source flow/balaton_csu/arrival.tcl
 set ::clock_tree_built 1
 open_stage route
 set_propagated_clock [all_clocks]
@@ -26,16 +27,10 @@ foreach net [lsort [lmap net [$db_block getNets] { $net getName }]] {
 }
 
 # EXTRACTED TIMING
-# The slow corner for setup and the fast one for hold, on the kit's one set
-# of extraction rules.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+# The slow corner for setup and the fast one for hold.
+read_extracted_timing $build_dir/final.spef
 report_design_area
-report_tns
-report_wns
-report_tns -min
-report_wns -min
+report_slack_summary
 report_clock_skew
 report_clock_skew -hold
 for {set index 0} {$index < 8} {incr index} {
@@ -43,8 +38,18 @@ for {set index 0} {$index < 8} {incr index} {
   puts [format "clock: u_engine%d/clk arrival %.1f ps, slew %.1f ps" $index \
     [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final.electrical.rpt
-report_checks -path_delay max -group_path_count 10 -format end > $build_dir/final.setup_ends.rpt
-report_checks -path_delay min -group_path_count 10 -format end > $build_dir/final.hold_ends.rpt
-report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $build_dir/final.setup.rpt
-report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} > $build_dir/final.hold.rpt
+
+# BALANCE OF THE LEVELS
+# The top registers' mean arrival on each side against the engines'
+# registers, on the extracted wires.
+set engine_slew [get_property [get_pins u_engine0/clk] slew_max_rise]
+set insertion [view_insertion [lindex [dict get $block_libs $slow_corner] 0] $engine_slew]
+set centre_x [expr {([um [[[[find_macro u_engine0] findITerm clk] getBBox] xCenter]] \
+  + [um [[[[find_macro u_engine3] findITerm clk] getBBox] xCenter]]) / 2}]
+set registers [registers_by_side $centre_x]
+foreach side {west east} {
+  set mean [mean_arrival [dict get $registers $side]]
+  puts [format "clock: %s column registers mean arrival %.1f ps, engine registers %.1f ps (%.1f ps inside), %+.1f ps" \
+    $side $mean [engine_arrival] $insertion [expr {$mean - [engine_arrival]}]]
+}
+report_final_timing $build_dir

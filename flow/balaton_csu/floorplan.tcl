@@ -65,17 +65,25 @@ while {![on_track $channel_north]} {
 }
 set channel_south [expr {$engine_south + $engine_height}]
 set row_channel [expr {$channel_north - $channel_south}]
-set column_channel [expr {[snap_down [expr {$engine_width + $channel}] $track_pitch] - $engine_width}]
+if {$column_channel eq ""} {
+  set column_channel [expr {[snap_down [expr {$engine_width + $channel}] $track_pitch] - $engine_width}]
+}
 set core_height [expr {$channel_north + $engine_height - $south}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
-set fence_height [snap_down [expr {$fence_share * $die_height}] $row_height]
+if {$fence_height eq ""} {
+  set fence_height [snap_down [expr {$fence_share * $die_height}] $row_height]
+}
 set channel_middle [expr {$channel_south + $row_channel / 2}]
 set fence_south [expr {$south + round(($channel_middle - $fence_height / 2 - $south) / $row_height) * $row_height}]
 set fence_north [expr {$fence_south + $fence_height}]
 foreach side {west east} {
-  set width [expr {[dict get $column_area $side] / ($utilization * $fence_height)}]
-  dict set column_width $side [snap_up $width $site_width]
+  if {$column_widths ne ""} {
+    dict set column_width $side [dict get $column_widths $side]
+  } else {
+    set width [expr {[dict get $column_area $side] / ($utilization * $fence_height)}]
+    dict set column_width $side [snap_up $width $site_width]
+  }
 }
 
 set array_west [snap_up [expr {$west + [dict get $column_width west] + $column_gap}] [expr {9 * $track_pitch}]]   ;# on tracks and sites
@@ -90,6 +98,10 @@ puts [format "outline: engines %.3f x %.3f um, channels %.3f and %.3f um, fences
 puts [format "outline: columns %.3f and %.3f um wide for %.1f and %.1f um2, die %.3f x %.3f um" \
   [dict get $column_width west] [dict get $column_width east] \
   [dict get $column_area west] [dict get $column_area east] $die_width $die_height]
+foreach side {west east} {
+  puts [format "outline: %s fence utilization %.2f%%" $side \
+    [expr {100 * [dict get $column_area $side] / ([dict get $column_width $side] * $fence_height)}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -59,12 +59,7 @@ detailed_route -output_drc $build_dir/route.drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
 
 # ANTENNAS
-# The technology LEF has no antenna rules and the library no diode, so the
-# check only reports, and stops the stage on a violation.
-set antenna_nets [check_antennas -report_file $build_dir/route.antenna.rpt]
-if {$antenna_nets != 0} {
-  error "route: $antenna_nets nets break the antenna rules"
-}
+check_routed_antennas $build_dir/route.antenna.rpt route
 
 report_design_area
 save_stage route

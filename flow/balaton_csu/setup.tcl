@@ -14,6 +14,10 @@ foreach corner {SS TT FF} {
 set utilization 0.56              ;# of the column logic inside its fence
 set fence_share 0.40              ;# fence height over die height
 set channel 10.0                  ;# between engines, across and along the rows
+# An outline fixed in numbers sets these three instead of deriving them.
+set column_channel {}             ;# between engines along a row, um
+set column_widths {}              ;# west and east column, um
+set fence_height {}               ;# um
 set core_margin 1.08
 set column_gap 1.08               ;# column edge to the engines beside it
 
@@ -57,5 +61,11 @@ set layer_adjustment 0.25
 set route_hold_margin 12
 set channel_cut_layers {M2 M3}        ;# no global routes along the channels
 set channel_cut_margin 1.2            ;# um past each channel edge
+
+# ANOTHER OUTLINE
+# A derivative layout (such as release 1.1's compact outline) builds in a
+# folder of its own, with a settings file that overrides the values above.
+if {[info exists ::env(FLOW_BUILD)]} { set build_dir $::env(FLOW_BUILD) }
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
 
 source flow/common/setup.tcl

@@ -5,6 +5,7 @@ set view_corner $::env(VIEW_CORNER)
 set engine_views $::env(VIEW_ENGINE)/views
 set block balaton_csu
 set build_dir build/balaton_csu
+if {[info exists ::env(FLOW_BUILD)]} { set build_dir $::env(FLOW_BUILD) }
 set sdc_file constraints/balaton_csu_func.sdc
 set block_lefs [list $engine_views/csu_engine.lef]
 set block_libs [dict create]

@@ -77,3 +77,41 @@ proc port_names {patterns} {
 
 proc um {dbu} { ord::dbu_to_microns $dbu }
 proc dbu {um} { ord::microns_to_dbu $um }
+
+# EXTRACTED TIMING
+# The kit has one set of extraction rules. The SPEF is read into every
+# corner of the session, as sign-off times each corner on its own reading.
+proc read_extracted_timing {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef_corners $spef
+}
+
+proc read_spef_corners {spef} {
+  foreach corner $::flow_corners { read_spef -corner $corner $spef }
+}
+
+# Reports of a finished layout in folder dir, after its extraction
+proc report_final_timing {dir} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/final.electrical.rpt
+  report_checks -path_delay max -group_path_count 10 -format end > $dir/final.setup_ends.rpt
+  report_checks -path_delay min -group_path_count 10 -format end > $dir/final.hold_ends.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $dir/final.setup.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} > $dir/final.hold.rpt
+}
+
+proc report_slack_summary {} {
+  report_tns
+  report_wns
+  report_tns -min
+  report_wns -min
+}
+
+# ANTENNAS
+# The ASAP7 technology LEF has no antenna rules and the library no diode, so
+# nothing can be repaired. The check still runs and stops the stage on any
+# violation.
+proc check_routed_antennas {report stage} {
+  set nets [check_antennas -report_file $report]
+  if {$nets != 0} { error "$stage: $nets nets break the antenna rules" }
+}

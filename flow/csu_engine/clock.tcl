@@ -62,7 +62,7 @@ foreach net [$db_block getNets] {
   if {[is_ungated_clock $net]} { lappend leaves $driver }
 }
 
-set buffer_gap [dbu 1.0]
+set buffer_gap [dbu $sram_buffer_gap]
 foreach sram $srams {
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y

@@ -382,11 +382,7 @@ if {[catch { detailed_route {*}$route_options } message]} {
 }
 
 # ANTENNAS
-# The technology LEF has no antenna rules, as for the frozen route.
-set antenna_nets [check_antennas -report_file $eco_dir/route.antenna.rpt]
-if {$antenna_nets != 0} {
-  error "eco: $antenna_nets nets break the antenna rules"
-}
+check_routed_antennas $eco_dir/route.antenna.rpt eco
 
 # FINAL LAYOUT
 write_db $eco_dir/final.odb
@@ -399,16 +395,7 @@ foreach gds $cell_gds { puts $manifest "gds $gds" }
 close $manifest
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_dir/final.spef
-read_spef $eco_dir/final.spef
+read_extracted_timing $eco_dir/final.spef
 report_design_area
-report_tns
-report_wns
-report_tns -min
-report_wns -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/final.electrical.rpt
-report_checks -path_delay max -group_path_count 10 -format end > $eco_dir/final.setup_ends.rpt
-report_checks -path_delay min -group_path_count 10 -format end > $eco_dir/final.hold_ends.rpt
-report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $eco_dir/final.setup.rpt
-report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} > $eco_dir/final.hold.rpt
+report_slack_summary
+report_final_timing $eco_dir

@@ -16,21 +16,11 @@ foreach gds $cell_gds { puts $manifest "gds $gds" }
 close $manifest
 
 # EXTRACTED TIMING
-# The slow corner for setup and the fast one for hold, on the kit's one set
-# of extraction rules. The timer sees the extraction only once it is written
-# as SPEF and read back.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+# The slow corner for setup and the fast one for hold. The timer sees the
+# extraction only once it is written as SPEF and read back.
+read_extracted_timing $build_dir/final.spef
 report_design_area
-report_tns
-report_wns
-report_tns -min
-report_wns -min
+report_slack_summary
 report_clock_skew
 report_clock_skew -hold
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final.electrical.rpt
-report_checks -path_delay max -group_path_count 10 -format end > $build_dir/final.setup_ends.rpt
-report_checks -path_delay min -group_path_count 10 -format end > $build_dir/final.hold_ends.rpt
-report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $build_dir/final.setup.rpt
-report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} > $build_dir/final.hold.rpt
+report_final_timing $build_dir

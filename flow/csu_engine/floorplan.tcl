@@ -22,16 +22,21 @@ foreach inst [$db_block getInsts] {
 
 # OUTLINE
 # The core holds the macros and the cells at the target utilization, in whole
-# sites and rows.
+# sites and rows, or is fixed in sites and rows by the settings.
 foreach lib [[ord::get_db] getLibs] {
   set site_object [$lib findSite $site]
   if {$site_object ne "NULL"} break
 }
 set site_width [um [$site_object getWidth]]
 set row_height [um [$site_object getHeight]]
-set core_target [expr {$macro_area + $cell_area / $utilization}]
-set core_width [expr {ceil(sqrt($core_target / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
+if {$core_sites ne "" && $core_rows ne ""} {
+  set core_width [expr {$core_sites * $site_width}]
+  set core_height [expr {$core_rows * $row_height}]
+} else {
+  set core_target [expr {$macro_area + $cell_area / $utilization}]
+  set core_width [expr {ceil(sqrt($core_target / $aspect) / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2 with scan, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \

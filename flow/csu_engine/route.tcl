@@ -37,13 +37,7 @@ check_placement
 detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
 
 # ANTENNAS
-# The ASAP7 technology LEF has no antenna rules and the library no diode, so
-# nothing can be repaired here. The check still runs and stops the stage on
-# any violation.
-set antenna_nets [check_antennas -report_file $build_dir/route.antenna.rpt]
-if {$antenna_nets != 0} {
-  error "route: $antenna_nets nets break the antenna rules"
-}
+check_routed_antennas $build_dir/route.antenna.rpt route
 
 report_design_area
 save_stage route

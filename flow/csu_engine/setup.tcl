@@ -7,11 +7,23 @@ set block_lefs {}
 set block_libs [dict create SS {} TT {} FF {}]
 
 # FLOORPLAN
+# The core follows from the cells at the target utilization and aspect,
+# unless core_sites and core_rows fix it.
 set utilization 0.56
 set aspect 0.95                   ;# core height over width
+set core_sites {}
+set core_rows {}
 set core_margin 1.08              ;# die edge to core, four rows
 set pin_halo 3.0                  ;# hold buffer room at each SRAM pin edge
 set macro_gap 1.0                 ;# copy B to the norm table above it
+set sram_buffer_gap 1.0           ;# SRAM clock pin to its buffer
+
+# POWER GRID
+set strap_width 0.12              ;# M5, per rail
+set strap_spacing 0.072           ;# VDD to VSS
+set strap_pitch 5.4
+set strap_offset 0.3
+set sram_clock_straps 0           ;# an M5 pair at each SRAM clock buffer
 
 # PLACEMENT
 set place_density 0.65
@@ -19,5 +31,11 @@ set place_density 0.65
 # ROUTING
 set signal_layers M2-M5
 set clock_layers M4-M5
+
+# ANOTHER OUTLINE
+# A derivative layout (such as release 1.1's compact outline) builds in a
+# folder of its own, with a settings file that overrides the values above.
+if {[info exists ::env(FLOW_BUILD)]} { set build_dir $::env(FLOW_BUILD) }
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
 
 source flow/common/setup.tcl

@@ -1,0 +1,152 @@
+# RELEASE 1.1: COMPACT OUTLINE
+# The released function (the frozen RTL with the patches in eco/, from the
+# patched copy that eco/eco.mk builds) laid out from scratch on smaller
+# outlines. The levels run the flow's own scripts, with the settings file
+# of each level's compact outline and build folders of their own.
+COMPACT := $(BUILD)/compact
+COMPACT_ENGINE := $(COMPACT)/csu_engine
+COMPACT_TOP := $(COMPACT)/balaton_csu
+ENGINE_COMPACT_SETTINGS := flow/csu_engine/compact.tcl
+TOP_COMPACT_SETTINGS := flow/balaton_csu/compact.tcl
+
+.PHONY: csu_engine_compact-synth csu_engine_compact-place csu_engine_compact-clock csu_engine_compact-route csu_engine_compact-final
+.PHONY: csu_engine_compact-views csu_engine_compact-gds
+
+csu_engine_compact-synth: $(COMPACT_ENGINE)/synth.v
+csu_engine_compact-place: $(COMPACT_ENGINE)/place.odb
+csu_engine_compact-clock: $(COMPACT_ENGINE)/clock.odb
+csu_engine_compact-route: $(COMPACT_ENGINE)/route.odb
+csu_engine_compact-final: $(COMPACT_ENGINE)/final.odb
+csu_engine_compact-views: $(COMPACT_ENGINE)/views/csu_engine.lef
+csu_engine_compact-gds: $(COMPACT_ENGINE)/final.gds
+
+# ENGINE
+# Synthesized from the patched RTL with the frozen engine's script and
+# constraints, as the ECO'd engine is.
+$(COMPACT_ENGINE)/synth.sum: $(ECO)/tree.done FORCE
+	$(call stamp,$(eco_rtl) constraints/csu_engine_func.sdc $(SYNTH_SCRIPT) $(COMMON))
+
+$(COMPACT_ENGINE)/synth.v: $(COMPACT_ENGINE)/synth.sum
+	SYNTH_TOP=csu_engine SYNTH_OUT=$(COMPACT_ENGINE) SYNTH_FILES="$(eco_rtl)" SYNTH_BLACKBOXES="" \
+	  SYNTH_SDC=constraints/csu_engine_func.sdc $(SYNTH_RUN) > $(COMPACT_ENGINE)/synth.log 2>&1
+
+$(eval $(call engine_layout,$(COMPACT_ENGINE),$(ENGINE_COMPACT_SETTINGS)))
+
+# TOP
+.PHONY: balaton_csu_compact-synth balaton_csu_compact-place balaton_csu_compact-clock balaton_csu_compact-route
+.PHONY: balaton_csu_compact-final
+.PHONY: balaton_csu_compact-gds
+
+balaton_csu_compact-synth: $(COMPACT_TOP)/synth.v
+balaton_csu_compact-place: $(COMPACT_TOP)/place.odb
+balaton_csu_compact-clock: $(COMPACT_TOP)/clock.odb
+balaton_csu_compact-route: $(COMPACT_TOP)/route.odb
+balaton_csu_compact-final: $(COMPACT_TOP)/final.odb
+balaton_csu_compact-gds: $(COMPACT_TOP)/final.gds
+
+# The top's RTL in the patched copy, with the frozen top's script, settings
+# and constraints.
+$(COMPACT_TOP)/synth.sum: $(ECO)/tree.done FORCE
+	$(call stamp,$(ECO_TOP_RTL) constraints/balaton_csu_func.sdc $(SYNTH_SCRIPT) $(COMMON))
+
+$(COMPACT_TOP)/synth.v: $(COMPACT_TOP)/synth.sum
+	SYNTH_TOP=balaton_csu SYNTH_OUT=$(COMPACT_TOP) SYNTH_FILES="$(ECO_TOP_RTL)" SYNTH_BLACKBOXES="csu_engine" \
+	  SYNTH_KEEP="$(TOP_UNITS)" SYNTH_SDC=constraints/balaton_csu_func.sdc $(SYNTH_RUN) > $(COMPACT_TOP)/synth.log 2>&1
+
+$(eval $(call top_layout,$(COMPACT_TOP),$(COMPACT_ENGINE),$(TOP_COMPACT_SETTINGS)))
+
+# Bump feed points of the compact top's grid, for the [power] table of its
+# sign-off configuration.
+.PHONY: balaton_csu_compact-bumps
+balaton_csu_compact-bumps: $(COMPACT_TOP)/pdn.odb
+	@FLOW_BUILD=$(COMPACT_TOP) FLOW_SETTINGS=$(TOP_COMPACT_SETTINGS) $(PNR_RUN) flow/balaton_csu/bumps.tcl 2>&1 | sed -n '/^# V/,$$p'
+
+# EQUIVALENCE
+# The routed engine against the patched RTL, with its synthesis stages as
+# hints.
+.PHONY: csu_engine_compact-equiv
+csu_engine_compact-equiv: $(COMPACT_ENGINE)/final.odb
+	EQUIV_TOP=csu_engine EQUIV_FILES="$(eco_rtl)" EQUIV_NETLIST=$(COMPACT_ENGINE)/final.v \
+	  EQUIV_BASE=$(COMPACT_ENGINE) EQUIV_NAME=equiv_final $(EQUIV_RUN) > $(COMPACT_ENGINE)/equiv_final.log 2>&1; \
+	  status=$$?; tail -n 3 $(COMPACT_ENGINE)/equiv_final.log; exit $$status
+
+# PROJECT CHECKS
+# Every check but utilization reads the final routed database. Utilization
+# reads the floorplan, against the figures that the fixed outlines give.
+.PHONY: csu_engine_compact-checks balaton_csu_compact-checks
+csu_engine_compact-checks: export CHECK_UTILIZATION = 64.8
+csu_engine_compact-checks: $(COMPACT_ENGINE)/final.odb
+	$(call run_checks,$(COMPACT_ENGINE),utilization vt_mix layers macros chains,final)
+
+balaton_csu_compact-checks: export CHECK_UTILIZATION = 60.0
+balaton_csu_compact-checks: $(COMPACT_TOP)/final.odb
+	$(call run_checks,$(COMPACT_TOP),utilization channels vt_mix layers macros chains,final)
+
+# LAYOUT SIMULATIONS AND FLAT TIMING
+# The frozen and patched recipes on the compact layouts, with the patched
+# benches. Their inputs and logs go to a folder of their own.
+COMPACT_CHECK_DIR := $(BUILD)/checks_compact
+COMPACT_ENGINE_NETLIST := $(COMPACT_CHECK_DIR)/layout/csu_engine.final.v
+COMPACT_TOP_NETLIST := $(COMPACT_CHECK_DIR)/layout/balaton_csu.final.v
+COMPACT_SCAN_TABLES := $(COMPACT_CHECK_DIR)/layout/scan_chains.final.final.sv
+COMPACT_ENGINE_SPEF := $(COMPACT_ENGINE_NETLIST:.v=.spef)
+COMPACT_TOP_SPEF := $(COMPACT_TOP_NETLIST:.v=.spef)
+
+$(COMPACT_ENGINE_NETLIST): $(COMPACT_ENGINE)/final.odb scripts/scan_sim.tcl
+	$(layout_netlist)
+
+$(COMPACT_TOP_NETLIST): $(COMPACT_TOP)/final.odb scripts/scan_sim.tcl
+	$(layout_netlist)
+
+$(COMPACT_ENGINE_SPEF): $(COMPACT_ENGINE)/final.odb scripts/flat_timing.tcl
+	$(layout_spef)
+
+$(COMPACT_TOP_SPEF): $(COMPACT_TOP)/final.odb scripts/flat_timing.tcl
+	$(layout_spef)
+
+COMPACT_LAYOUT_CHECKS := xcheck-netlist-compact scan-sim-compact flat-timing-compact clock-slew-compact
+.PHONY: $(COMPACT_LAYOUT_CHECKS)
+$(COMPACT_LAYOUT_CHECKS) $(COMPACT_SCAN_TABLES): CHECK_DIR := $(COMPACT_CHECK_DIR)
+$(COMPACT_LAYOUT_CHECKS) $(COMPACT_SCAN_TABLES): ENGINE_NETLIST := $(COMPACT_ENGINE_NETLIST)
+$(COMPACT_LAYOUT_CHECKS) $(COMPACT_SCAN_TABLES): TOP_NETLIST := $(COMPACT_TOP_NETLIST)
+$(COMPACT_LAYOUT_CHECKS): ENGINE_SPEF := $(COMPACT_ENGINE_SPEF)
+$(COMPACT_LAYOUT_CHECKS): TOP_SPEF := $(COMPACT_TOP_SPEF)
+$(COMPACT_LAYOUT_CHECKS): SCAN_TABLES := $(COMPACT_SCAN_TABLES)
+
+$(COMPACT_SCAN_TABLES): $(COMPACT_TOP_NETLIST) $(COMPACT_ENGINE_NETLIST) scripts/scan_sim.tcl
+	$(scan_tables)
+
+xcheck-netlist-compact: $(CELL_MODELS) $(COMPACT_ENGINE_NETLIST) $(COMPACT_TOP_NETLIST) $(ECO)/tree.done
+	$(patched_xcheck_netlist)
+
+scan-sim-compact: $(CELL_MODELS) $(COMPACT_ENGINE_NETLIST) $(COMPACT_TOP_NETLIST) $(COMPACT_SCAN_TABLES) $(ECO)/tree.done
+	$(patched_scan_sim)
+
+flat-timing-compact: $(COMPACT_ENGINE_NETLIST) $(COMPACT_TOP_NETLIST) $(COMPACT_ENGINE_SPEF) $(COMPACT_TOP_SPEF)
+	$(call flat_runs,scripts/flat_timing.tcl,SS FF,timing)
+
+clock-slew-compact: $(COMPACT_ENGINE_NETLIST) $(COMPACT_TOP_NETLIST) $(COMPACT_ENGINE_SPEF) $(COMPACT_TOP_SPEF)
+	$(call flat_runs,scripts/clock_slew.tcl,SS TT FF,slew)
+
+# SIGN-OFF
+# The whole runs of both levels, the top's after the engine's, which its
+# levels check reads. Both hold their figures to runs/signoff.csv under the
+# release bars (SIGNOFF_BARS); a plain run with SIGNOFF_BARS=--record
+# writes their record anew.
+.PHONY: csu_engine_compact-signoff balaton_csu_compact-signoff signoff-compact
+ENGINE_COMPACT_WHOLE_RUN = signoff run signoff/csu_engine_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) \
+  --out $(BUILD)/signoff/csu_engine_compact.full
+TOP_COMPACT_WHOLE_RUN = signoff run signoff/balaton_csu_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) \
+  --out $(BUILD)/signoff/balaton_csu_compact.full
+
+csu_engine_compact-signoff: $(COMPACT_ENGINE)/final.gds $(COMPACT_ENGINE)/views/csu_engine.lef $(ECO)/tree.done
+	$(ENGINE_COMPACT_WHOLE_RUN)
+
+balaton_csu_compact-signoff: $(COMPACT_TOP)/final.gds $(ECO)/tree.done | csu_engine_compact-signoff
+	$(TOP_COMPACT_WHOLE_RUN)
+
+# Release 1.1: the compact levels from the committed files to their whole
+# runs, with the project's own checks of their layouts.
+COMPACT_SIGNOFF := csu_engine_compact-signoff balaton_csu_compact-signoff csu_engine_compact-equiv \
+  csu_engine_compact-checks balaton_csu_compact-checks proofs-eco xcheck-eco $(COMPACT_LAYOUT_CHECKS)
+signoff-compact: $(COMPACT_SIGNOFF)
