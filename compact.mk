@@ -134,9 +134,12 @@ clock-slew-compact: $(COMPACT_ENGINE_NETLIST) $(COMPACT_TOP_NETLIST) $(COMPACT_E
 # release bars (SIGNOFF_BARS); a plain run with SIGNOFF_BARS=--record
 # writes their record anew.
 .PHONY: csu_engine_compact-signoff balaton_csu_compact-signoff signoff-compact
+# The top's design rule check runs window by window, one process each, and
+# takes most of its whole run, so that run gets 8 of them.
+TOP_COMPACT_CORES ?= 8
 ENGINE_COMPACT_WHOLE_RUN = signoff run signoff/csu_engine_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) \
   --out $(BUILD)/signoff/csu_engine_compact.full
-TOP_COMPACT_WHOLE_RUN = signoff run signoff/balaton_csu_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) \
+TOP_COMPACT_WHOLE_RUN = signoff run signoff/balaton_csu_compact.toml -j $(TOP_COMPACT_CORES) $(SIGNOFF_BARS) \
   --out $(BUILD)/signoff/balaton_csu_compact.full
 
 csu_engine_compact-signoff: $(COMPACT_ENGINE)/final.gds $(COMPACT_ENGINE)/views/csu_engine.lef $(ECO)/tree.done
@@ -150,3 +153,13 @@ balaton_csu_compact-signoff: $(COMPACT_TOP)/final.gds $(ECO)/tree.done | csu_eng
 COMPACT_SIGNOFF := csu_engine_compact-signoff balaton_csu_compact-signoff csu_engine_compact-equiv \
   csu_engine_compact-checks balaton_csu_compact-checks proofs-eco xcheck-eco $(COMPACT_LAYOUT_CHECKS)
 signoff-compact: $(COMPACT_SIGNOFF)
+
+# PICTURES
+.PHONY: csu_engine_compact-picture balaton_csu_compact-picture
+csu_engine_compact-picture: $(COMPACT_ENGINE)/place.odb $(COMPACT_ENGINE)/final.odb
+	PICTURE_DEF=$(COMPACT_ENGINE)/place.def PICTURE_PNG=$(COMPACT_ENGINE)/place.png $(PICTURE) > $(COMPACT_ENGINE)/picture.log 2>&1
+	PICTURE_DEF=$(COMPACT_ENGINE)/final.def PICTURE_PNG=$(COMPACT_ENGINE)/final.png $(PICTURE) >> $(COMPACT_ENGINE)/picture.log 2>&1
+
+balaton_csu_compact-picture: $(COMPACT_TOP)/final.odb
+	PICTURE_RESOLUTION=0.8 PICTURE_LEFS=$(COMPACT_ENGINE)/views/csu_engine.lef PICTURE_DEF=$(COMPACT_TOP)/final.def \
+	  PICTURE_PNG=$(COMPACT_TOP)/final.png $(PICTURE) > $(COMPACT_TOP)/picture.log 2>&1

@@ -336,3 +336,158 @@ its final layout at SS with its extraction. Six cases failed.
 
 The fixes of E1 to E6 are in the specification, section Change after
 closure, in the interface note and in the ECO note.
+
+Release 1.1: compact outline
+----------------------------
+
+The plan for the compact outline (Outline and RTL freeze, section Release
+1.1: compact outline) was reviewed before any compact layout was judged. The
+first five cases were worked on the plan's figures and release 1.0's
+sign-off reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The top's goal binds first. A 65% engine (14,221 um2) meets its own
+       goal of 14,226 um2, but the top built from it with release 1.0's
+       channels and fences is about 137,600 um2. An engine core of 2,191
+       sites x 424 rows (die 120.474 x 116.64 um, 14,052 um2) gives a top of
+       554.58 x 245.16 um (135,961 um2), under 0.1% inside the goal of
+       136,000 um2.
+     - serious
+     - The headroom comes from the top: vertical channels of 7.992 um
+       instead of 9.96 um and column fences at 60% instead of 56%. The
+       engine keeps a core of 2,212 x 424 sites and rows (14,184.4 um2), and
+       the top is 550.8 x 245.16 um (135,034.1 um2, 0.71% inside).
+     - Outline note, section Release 1.1; the outline goals of the whole
+       runs of csu_engine_compact and balaton_csu_compact
+   * - C2
+     - On release 1.0's engine grid the drops scale to about 0.55% (VSS) and
+       0.52% (VDD) at the new density, against 0.5%. The worst cell is the
+       SRAM clock buffer beside ``u_tmpl_a``, at the end of a row cut by the
+       SRAM and fed from one side only, 3.5 um from the nearest strap
+       (0.49% at 56%). It sits in the congested correlator band.
+     - serious
+     - An M5 strap pair runs over every row end beside an SRAM that the grid
+       leaves more than 1 um from a strap of either rail, where the SRAM
+       clock buffers stand (see C6). The regular straps keep release 1.0's
+       pitch, so no grid track in the band is taken away to relieve routing.
+     - The ir group of csu_engine_compact's whole run (the run at placement
+       could not read IR, see C7), read with the route stage's congestion
+       report
+   * - C3
+     - A clean checkout with no locked files beside it reports the lock
+       check as not applicable, so a release run there would not see a
+       changed testbench.
+     - serious
+     - The 1.1 release run is made from a clean checkout with the locked
+       files beside it.
+     - The lock check, which must pass in both compact levels' release
+       runs
+   * - C4
+     - An outline derived from a fixed utilization moves over its goal when
+       the cell area grows by 0.1%.
+     - minor
+     - Both outlines are fixed in sites, rows and microns after the patched
+       copy was synthesized, and utilization follows from them.
+     - Outline note, section Release 1.1; ``flow/csu_engine/compact.tcl``
+       and ``flow/balaton_csu/compact.tcl``
+   * - C5
+     - A rotated SRAM would put its M4 signal pins across the preferred
+       direction and its M4 supply pins parallel to the M5 straps.
+     - minor
+     - The SRAMs keep release 1.0's orientations (``u_tmpl_a`` MY, the
+       others R0); only R0, MY, MX and R180 are used.
+     - Macro check (orientation and pin side) on the compact engine
+
+A second set of cases was worked through the plan by reading the
+requirements, the specification's floorplan sections and the plan, with
+static analyses of release 1.0's sign-off runs and of the compact engine's
+clock-stage database. IR figures of these analyses take each cell's power
+as the mean of its master in release 1.0's sign-off run, so they are
+estimates (the same analysis reads release 1.0's worst cell at 3.53 mV where
+sign-off read 3.40 mV).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C6
+     - The compact outline puts the east edge of ``u_map`` at 60.804 um,
+       over a regular M5 strap centred at 60.78 um, which lies in the
+       macro's 1 um row halo and reaches no row. The row ends east of
+       ``u_map`` (from 61.83 um, y 73.5 to 115.5 um) are fed from straps
+       4.35 and 4.54 um away, the geometry of release 1.0's hotspot beside
+       copy A. The compact tree put four clock buffers there, two of them
+       BUFx8 leaves. The estimate gives 0.45% (VDD) and 0.44% (VSS) at mean
+       powers, and 0.61% and 0.59% with those leaves at the largest BUFx8
+       clock-buffer power of release 1.0, against 0.5%.
+     - serious
+     - The grid treats every row end beside an SRAM as the SRAM clock
+       buffers' ends: where no strap of either rail that reaches the rows
+       lies within 1 um of it, a pair runs over it, the full core height.
+       The compact grid gets pairs east of ``u_tmpl_a``, west of
+       ``u_tmpl_b`` and ``u_norm``, and on both sides of ``u_map``.
+     - The ir group of csu_engine_compact's whole run; the grid stage's log
+       gives each row end's distance to the grid
+   * - C7
+     - The early IR read that the plan names cannot run. The ir check on the
+       placed engine (``-D stage=place``) stopped after 925 s on
+       "extraction found no routed net". The placed layout also holds none
+       of the 431 tree buffers or the 4 SRAM clock buffers, where the drop
+       peaks.
+     - serious
+     - The engine's IR is read on the routed layout, together with the route
+       stage's congestion report, and the grid stage reports the distance
+       from every row end beside an SRAM to the grid (C6).
+     - The ir group of csu_engine_compact's whole run
+   * - C8
+     - At the compact density the global route of the clock-stage database
+       ends with 10 gcell edges over the adjusted capacity (release 1.0: 4).
+       The correlator band holds (M4 at 57% of its derated tracks against
+       53% in 1.0, 1 of the 10 edges). The other 9 lie along the south edge
+       and south-west corner of ``u_map`` (M4 at 67% against 59%), where
+       none of the plan's routing levers acts.
+     - minor
+     - Congestion is read at ``u_map`` as well as in the correlator. The
+       route stage leaves 8 gcell edges over the adjusted capacity, all with
+       free tracks, and the detailed route ends with no violation, so no
+       blockage was added at ``u_map``.
+     - ``make csu_engine_compact-route`` (congestion report and detailed
+       route violations); the routing group of csu_engine_compact's whole
+       run
+   * - C9
+     - The utilization check holds every level to 56% within one point. On
+       the compact engine's floorplan it reads 64.77% and fails, and the
+       compact fences (59.70% and 59.95%) would fail too. No make target ran
+       the floorplan and scan checks on the compact levels.
+     - minor
+     - The check takes the outline's figure from the make target
+       (``CHECK_UTILIZATION``: 64.8% for the compact engine, 60% for the
+       compact fences), and ``make csu_engine_compact-checks`` and
+       ``balaton_csu_compact-checks`` run every floorplan and scan check on
+       the compact layouts.
+     - The two check targets; the utilization check was seen to fail on the
+       compact floorplan with the 56% default
+
+The cases worked that passed: the strap pairs over the SRAM clock buffers
+(the estimate at copy A's buffer falls from 3.74 to 0.67 mV), the top's IR
+with 84 and 78 bumps on the smaller die (about 1.5% and 1.6% scaled from
+release 1.0), the 7.992 um vertical channels (release 1.0's routed cuts
+carry 37 to 79 wires against 166 M5 and 124 M7 tracks), the bus repeater
+spans at the 129.6 um pitch, the trunk's equal arms, the west fence's fill
+after repair (about 74.5%), hold at FF in both modes at the clock stage
+(+14.8 and +15.0 ps on estimated wires), and the pin sides and chains of
+the compact databases.

@@ -48,3 +48,107 @@ change from the plan, in which each column had the full die height at 56%:
 that made the columns 4 and 11 um wide and missed the period by 1.66 ns after
 legalization (see ``runs/top_column_fences.rst``). The fences widen the die
 by 21.7 um (4.0% in area).
+
+Release 1.1: compact outline
+----------------------------
+
+Release 1.1 lays out the released function (the frozen RTL with the patches
+of the change after closure) from scratch on smaller outlines: at most
+14,226 um2 for the engine and 136,000 um2 for the top, 90% of release 1.0's.
+Both outlines are fixed in numbers below, and utilization follows from them:
+an outline derived from a fixed utilization would move with every change of
+cell area, and the top's goal leaves too little margin for that.
+
+The patched copy was synthesized first (``make csu_engine_compact-synth``,
+the netlist byte for byte the ECO'd engine's): 7,259.0 um2 of cells with
+every flop counted as its scan twin (frozen 7,167.4 um2, +1.3%), and the
+four SRAMs' 2,467.9 um2. The top's own logic is not changed by the patches;
+its synthesis from the copy is the frozen top's netlist byte for byte
+(ingress column 568.8 um2, merger column 1,535.8 um2).
+
+Engine
+~~~~~~
+
+- Core: 2,212 sites x 424 rows = 119.448 x 114.480 um (13,674.4 um2). The
+  row count is a multiple of 8, so that the mirrored south row of the top
+  keeps its pins on the 48 nm tracks without extra rows (below). Height over
+  width is 0.958, close to 1.0's 0.95, so that the SRAM arrangement and the
+  pin edges keep their lengths.
+- Die, with four rows of margin (1.08 um) on each side: 121.608 x 116.640 um
+  = 14,184.4 um2, 0.29% under the goal.
+- Utilization: 7,259.0 / (13,674.4 - 2,467.9) = 64.77% (1.0: 55.99%).
+  Placement runs at a density of 0.74.
+
+A 2,218-site core (die 14,222.1 um2) would leave 0.03% of the goal, and a
+core of 432 rows gives a top 1.6% taller for the same engine area; 2,212
+sites is the widest core with a clear margin at 424 rows.
+
+Top
+~~~
+
+The top's goal binds first: the engine above with release 1.0's channels and
+fences gives a top of 559.062 x 245.160 um (137,060 um2), over the goal.
+The headroom comes from two places, both of which leave the engines and their
+pin edges as they are:
+
+- Vertical channels of 7.992 um (1.0: 9.96 um). They hold no cells; the
+  buses cross them on M6 and M7 over the engines, and the engines' edge pins
+  are reached from the row channel. The engine pitch becomes 121.608 + 7.992
+  = 129.6 um, 2,700 tracks of 48 nm, so every engine stays on the track grid.
+  This saves 5.9 um of width.
+- Column fences at 60% utilization (1.0: 56%): 363 rows high (98.01 um, 40%
+  of the die height as in 1.0), with the ingress column 180 sites
+  (9.720 um, 59.71%) and the merger column 484 sites (26.136 um, 59.95%)
+  wide. This saves 2.3 um of width.
+
+The row channel stays 9.72 um (36 rows): the largest height under 10 um that
+puts the north engines' origin on the M4 and M5 track grid, and it holds the
+clock trunk and the bus repeaters as in 1.0.
+
+- Height: the south engines start at the core edge (1.08 um), since their
+  mirrored top edge at 1.08 + 116.64 - 0.024 um is on the track grid; two
+  engines (2 x 116.64 um), the row channel and the margins: 245.16 um.
+- Width: the margins, the ingress column, 1.08 um to the array, four engines
+  and three channels (510.408 um), 1.08 um, the merger column: 550.800 um.
+
+The top die is 550.800 x 245.160 um = 135,034.1 um2, 0.71% under the goal.
+Both channel widths stay under the 10 um of plain channel that the
+specification allows.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Engine core, sites x rows
+     - 2,348 x 446
+     - 2,212 x 424
+   * - Engine die, um
+     - 128.952 x 122.580
+     - 121.608 x 116.640
+   * - Engine die area, um2
+     - 15,806.9
+     - 14,184.4 (goal 14,226)
+   * - Engine utilization
+     - 55.99%
+     - 64.77%
+   * - Vertical channel / row channel, um
+     - 9.960 / 9.720
+     - 7.992 / 9.720
+   * - Column fences: height, utilization
+     - 102.87 um, 56%
+     - 98.01 um, 60%
+   * - Ingress / merger column width, um
+     - 9.882 / 26.676
+     - 9.720 / 26.136
+   * - Top die, um
+     - 586.656 x 257.580
+     - 550.800 x 245.160
+   * - Top die area, um2
+     - 151,110.9
+     - 135,034.1 (goal 136,000)
+
+The numbers are set in ``flow/csu_engine/compact.tcl`` and
+``flow/balaton_csu/compact.tcl``, which the levels' own flow scripts read
+over their defaults.

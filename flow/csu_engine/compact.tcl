@@ -5,9 +5,10 @@
 set core_sites 2212
 set core_rows 424
 
-# Every SRAM clock buffer gets a strap pair of its own, since the drop at
-# these buffers rises with the density.
-set sram_clock_straps 1
+# Every row end beside an SRAM that the grid leaves more than a micron from
+# its straps gets a pair of its own. The strong SRAM clock buffers stand at
+# these ends, and the drop there rises with the density.
+set row_end_straps 1
 
 # PLACEMENT
 # The synthesized cells fill about 65% of the core outside the SRAMs, and

@@ -23,7 +23,7 @@ set strap_width 0.12              ;# M5, per rail
 set strap_spacing 0.072           ;# VDD to VSS
 set strap_pitch 5.4
 set strap_offset 0.3
-set sram_clock_straps 0           ;# an M5 pair at each SRAM clock buffer
+set row_end_straps 0              ;# an M5 pair at each row end beside an SRAM
 
 # PLACEMENT
 set place_density 0.65
