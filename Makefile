@@ -271,12 +271,15 @@ csu_engine-gate: $(ENGINE)/place.odb
 	@GATE_BLOCK=csu_engine $(PNR_RUN) flow/common/gate.tcl > $(ENGINE)/gate.log 2>&1; rc=$$?; \
 	  grep "^GATE" $(ENGINE)/gate.log; exit $$rc
 
-# SIGN-OFF OF EVERY LEVEL
-# Rebuilds every level to GDS from the committed files, the ECO'd engine and
-# top included, runs the whole sign-off of each level and the project's own
-# checks, and fails if any of them fails. The frozen and the ECO'd levels run
-# side by side, each top after the engine that it holds. It takes hours and
-# runs outside CI.
+# SIGN-OFF OF A RELEASE
+# make signoff rebuilds release 1.1 (the compact levels, compact.mk) and
+# make signoff-1.0 release 1.0 (the frozen levels and the ECO'd ones), each
+# to GDS from the committed files. Each runs the whole sign-off of every
+# level and the project's own checks, and fails if any of them fails. Each
+# top's whole run follows the engine that it holds. They take hours and run
+# outside CI.
+#
+# Release 1.0: the frozen and the ECO'd levels run side by side.
 SIGNOFF_JOBS ?= 2
 FROZEN_SIGNOFF := csu_engine-signoff csu_engine-equiv balaton_csu-signoff-after-engine \
   checks proofs xcheck xcheck-netlist scan-sim flat-timing clock-slew
@@ -284,12 +287,19 @@ ECO_SIGNOFF := csu_engine-eco-signoff csu_engine-eco-equiv csu_engine-eco-area c
   balaton_csu-eco-signoff-after-engine \
   balaton_csu-eco-unchanged xcheck-eco xcheck-netlist-eco scan-sim-eco flat-timing-eco clock-slew-eco
 
-.PHONY: signoff signoff-frozen signoff-eco balaton_csu-signoff-after-engine balaton_csu-eco-signoff-after-engine
+.PHONY: signoff signoff-1.0 signoff-frozen signoff-eco balaton_csu-signoff-after-engine balaton_csu-eco-signoff-after-engine
+define signoff_release
+@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(2); status=$$?; \
+  [ $$status -eq 0 ] && echo "make $(1): no level or check failed (each level's verdict ends its run's log)" \
+    || echo "make $(1): a level or check failed"; \
+  exit $$status
+endef
+
 signoff:
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-frozen signoff-eco; status=$$?; \
-	  [ $$status -eq 0 ] && echo "make signoff: no level or check failed (each level's verdict ends its run's log)" \
-	    || echo "make signoff: a level or check failed"; \
-	  exit $$status
+	$(call signoff_release,signoff,signoff-compact)
+
+signoff-1.0:
+	$(call signoff_release,signoff-1.0,signoff-frozen signoff-eco)
 
 signoff-frozen: $(FROZEN_SIGNOFF)
 signoff-eco: $(ECO_SIGNOFF)

@@ -125,6 +125,7 @@ scan-sim-compact: $(CELL_MODELS) $(COMPACT_ENGINE_NETLIST) $(COMPACT_TOP_NETLIST
 flat-timing-compact: $(COMPACT_ENGINE_NETLIST) $(COMPACT_TOP_NETLIST) $(COMPACT_ENGINE_SPEF) $(COMPACT_TOP_SPEF)
 	$(call flat_runs,scripts/flat_timing.tcl,SS FF,timing)
 
+clock-slew-compact: export SLEW_LIMIT_CORNERS = SS
 clock-slew-compact: $(COMPACT_ENGINE_NETLIST) $(COMPACT_TOP_NETLIST) $(COMPACT_ENGINE_SPEF) $(COMPACT_TOP_SPEF)
 	$(call flat_runs,scripts/clock_slew.tcl,SS TT FF,slew)
 

@@ -645,6 +645,12 @@ Utilization is standard-cell area (synthesized, with scan, before the tree
 and repair) over core area less macro area. Engines and the top columns start
 at 56%. Engine signals use M1 to M5, top signals up to M7, and power M8 and M9.
 
+Release 1.1 lays the same function out on the compact outline that the note
+"Outline and RTL freeze" fixes in its section Release 1.1: compact outline.
+Its engines are 121.608 x 116.64 um at 64.8%, its vertical channels 7.992 um
+wide and its column fences at 60%. The die is at most 14,226 um2 for the
+engine and 136,000 um2 for the top. Every other rule of this section holds.
+
 Power
 -----
 

@@ -5,7 +5,9 @@ source scripts/flat_timing.tcl
 
 # LIMITS
 # A clock-path limit in the mode's constraints holds at every corner. The
-# specification's 60 ps holds at the typical corner in any case.
+# specification's 60 ps holds at the typical corner in any case, and at the
+# corners that SLEW_LIMIT_CORNERS adds (the compact release builds its trees
+# for it at SS too).
 set limit ""
 set channel [open $sdc]
 foreach line [split [read $channel] \n] {
@@ -16,7 +18,9 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 set typical_limit 60.0
-if {$corner eq "TT" && ($limit eq "" || $limit > $typical_limit)} { set limit $typical_limit }
+set limit_corners TT
+if {[info exists ::env(SLEW_LIMIT_CORNERS)]} { lappend limit_corners {*}$::env(SLEW_LIMIT_CORNERS) }
+if {$corner in $limit_corners && ($limit eq "" || $limit > $typical_limit)} { set limit $typical_limit }
 
 # CLOCK TREE PINS
 # Every pin that the clock reaches through buffers, inverters, clock gates

@@ -95,6 +95,24 @@ foreach sram $srams {
   puts [format "sram clock: %s from %s, beside %s (%.1f um away)" \
     [$sram getName] [[[$leaf findITerm A] getNet] getName] [$leaf getName] [um $best_distance]]
 }
+
+# The nets that feed the SRAM clock buffers run tens of microns from a
+# small tree buffer. With sram_feed_cell set, their drivers take that cell,
+# so that the SRAM buffers' inputs keep the slew limit at the slow corner.
+if {$sram_feed_cell ne ""} {
+  set feed_master [[ord::get_db] findMaster $sram_feed_cell$lvt]
+  set resized {}
+  foreach sram $srams {
+    foreach iterm [[[[$db_block findInst clkbuf_sram_[string map {. _} [$sram getName]]] findITerm A] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[lsearch $resized [$driver getName]] >= 0} continue
+      puts "sram clock: [$driver getName] from [[$driver getMaster] getName] to [$feed_master getName]"
+      $driver swapMaster $feed_master
+      lappend resized [$driver getName]
+    }
+  }
+}
 global_connect
 detailed_placement
 report_clock_skew

@@ -10,6 +10,11 @@ set core_rows 424
 # these ends, and the drop there rises with the density.
 set row_end_straps 1
 
+# CLOCK
+# The drivers of the nets that feed the SRAM clock buffers are the strongest
+# tree buffer, for 60 ps of slew at those inputs at SS as well as at TT.
+set sram_feed_cell BUFx12f_ASAP7_75t_
+
 # PLACEMENT
 # The synthesized cells fill about 65% of the core outside the SRAMs, and
 # repair adds about 5%.

@@ -17,6 +17,7 @@ set core_margin 1.08              ;# die edge to core, four rows
 set pin_halo 3.0                  ;# hold buffer room at each SRAM pin edge
 set macro_gap 1.0                 ;# copy B to the norm table above it
 set sram_buffer_gap 1.0           ;# SRAM clock pin to its buffer
+set sram_feed_cell {}             ;# tree buffer that drives the SRAM buffers' nets
 
 # POWER GRID
 set strap_width 0.12              ;# M5, per rail
