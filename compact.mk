@@ -76,11 +76,11 @@ csu_engine_compact-equiv: $(COMPACT_ENGINE)/final.odb
 .PHONY: csu_engine_compact-checks balaton_csu_compact-checks
 csu_engine_compact-checks: export CHECK_UTILIZATION = 64.8
 csu_engine_compact-checks: $(COMPACT_ENGINE)/final.odb
-	$(call run_checks,$(COMPACT_ENGINE),utilization vt_mix layers macros chains,final)
+	$(call run_checks,$(COMPACT_ENGINE),utilization keepouts vt_mix layers macros chains,final)
 
 balaton_csu_compact-checks: export CHECK_UTILIZATION = 60.0
 balaton_csu_compact-checks: $(COMPACT_TOP)/final.odb
-	$(call run_checks,$(COMPACT_TOP),utilization channels vt_mix layers macros chains,final)
+	$(call run_checks,$(COMPACT_TOP),utilization channels keepouts vt_mix layers macros chains,final)
 
 # LAYOUT SIMULATIONS AND FLAT TIMING
 # The frozen and patched recipes on the compact layouts, with the patched
