@@ -40,7 +40,7 @@ rtl_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys
 ENGINE_RTL := $(call rtl_of,designs/csu_engine.json)
 TOP_RTL := $(call rtl_of,designs/balaton_csu.json)
 COMMON := flow/common/platform.tcl flow/common/setup.tcl flow/common/scan.tcl tools/tools.mk
-engine_views = $(1)/views/csu_engine.lef $(foreach corner,SS TT FF,$(1)/views/csu_engine_$(corner).lib)
+engine_views = $(1)/views/csu_engine.lef $(1)/views/csu_engine_clock.txt $(foreach corner,SS TT FF,$(1)/views/csu_engine_$(corner).lib)
 ENGINE_VIEWS := $(call engine_views,$(ENGINE))
 
 # ENGINE

@@ -129,6 +129,40 @@ the final stage now reads the balance on extracted wires at SS:
      - +0.3
      - 285.2 to 290.9
 
+These figures compare the top registers with the target that the balance
+used: the engine clock pin's arrival plus the middle of the earliest and
+latest clock paths of the engine's Liberty view. Flat timing of the layouts
+with the third engine (``make flat-timing-compact``) showed that target to be
+low:
+
+.. code-block:: text
+
+   clock: group      registers   least (ps)    mean (ps)    most (ps)
+   clock: top             3529        493.7        498.9        506.4
+   clock: u_engine0       7831        502.1        516.0        524.6
+   clock: u_engine3       7831        496.7        510.6        519.2
+
+The top registers were 12 to 17 ps early against the engines' means at SS,
+as in release 1.0. The view's earliest path is timed with the early derate,
+and the middle of the two paths is not the mean of the engine's registers:
+in the compact engine's SS session the registers are reached at 207.2 ps at
+the earliest, 221.1 ps on average and 228.7 ps at the latest, with no slew on
+the clk pin. The engine's views stage now writes that mean
+(``csu_engine_clock.txt``), and the compact top balances to it, moved to the
+pin's slew by the view's latest path (225.3 ps at 14.2 ps). Release 1.0 keeps
+its target. With the new target the balance added one delay buffer to each
+column feed, and the routed top reads:
+
+.. code-block:: text
+
+   clock: west column registers mean arrival 523.9 ps, engine registers 516.8 ps (225.3 ps inside), +7.1 ps
+   clock: east column registers mean arrival 522.0 ps, engine registers 516.8 ps (225.3 ps inside), +5.2 ps
+
+The residue is the delay buffer's step (18.9 ps) and the move from estimated
+to extracted wires. Top setup on extracted wires rose from +40 ps to
++86.5 ps, since the worst paths end at the merger's output registers, and
+hold is +13.2 ps.
+
 A spacing rule of twice the layers' spacing on every trunk wire was tried,
 to keep the bus wires a track off the trunk. It made the trunk faster than
 the balance at placement had assumed and left the east column 10.7 ps early

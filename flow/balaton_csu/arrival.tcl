@@ -29,6 +29,22 @@ proc view_insertion {lib slew} {
   if {$start < 0} { error "no clk pin in $lib" }
   expr {([view_table $text $start min $slew] + [view_table $text $start max $slew]) / 2}
 }
+# With engine_clock_file set, the target is the engines' mean register
+# insertion from their views stage, moved to the pin's slew by the view's
+# latest path.
+proc engine_insertion {lib slew} {
+  if {$::engine_clock_file eq ""} { return [view_insertion $lib $slew] }
+  set file [open $::engine_clock_file]
+  set text [read $file]
+  close $file
+  if {![regexp {insertion_mean_ps\s+([-\d.]+)} $text -> mean]} { error "no mean insertion in $::engine_clock_file" }
+  set file [open $lib]
+  set view [read $file]
+  close $file
+  set start [string first {pin("clk")} $view]
+  expr {$mean + [view_table $view $start max $slew] - [view_table $view $start max 0.0]}
+}
+
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }

@@ -137,7 +137,7 @@ estimate_parasitics -placement
 
 # INSERTION DELAY
 set engine_slew [get_property [get_pins u_engine0/clk] slew_max_rise]
-set insertion [view_insertion [lindex [dict get $block_libs $slow_corner] 0] $engine_slew]
+set insertion [engine_insertion [lindex [dict get $block_libs $slow_corner] 0] $engine_slew]
 puts [format "insertion: %.1f ps in the engines at a clock pin slew of %.1f ps" $insertion $engine_slew]
 
 # BALANCE

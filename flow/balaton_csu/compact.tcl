@@ -17,3 +17,9 @@ foreach corner {SS TT FF} {
 set column_channel 7.992
 set fence_height 98.01
 set column_widths {west 9.72 east 26.136}
+
+# CLOCK
+# The top registers are balanced to the engines' mean register insertion,
+# which their views stage writes, rather than to the middle of the earliest
+# and latest paths of the Liberty view.
+set engine_clock_file build/compact/csu_engine/views/csu_engine_clock.txt

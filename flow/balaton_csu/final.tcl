@@ -43,7 +43,7 @@ for {set index 0} {$index < 8} {incr index} {
 # The top registers' mean arrival on each side against the engines'
 # registers, on the extracted wires.
 set engine_slew [get_property [get_pins u_engine0/clk] slew_max_rise]
-set insertion [view_insertion [lindex [dict get $block_libs $slow_corner] 0] $engine_slew]
+set insertion [engine_insertion [lindex [dict get $block_libs $slow_corner] 0] $engine_slew]
 set centre_x [expr {([um [[[[find_macro u_engine0] findITerm clk] getBBox] xCenter]] \
   + [um [[[[find_macro u_engine3] findITerm clk] getBBox] xCenter]]) / 2}]
 set registers [registers_by_side $centre_x]

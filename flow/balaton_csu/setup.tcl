@@ -52,6 +52,7 @@ set tree_cells {BUFx4f_ASAP7_75t_ BUFx6f_ASAP7_75t_ BUFx8_ASAP7_75t_ BUFx12f_ASA
 set pad_cell BUFx2_ASAP7_75t_
 set trunk_span 70.0               ;# longest trunk wire between buffers, um
 set max_pads 60
+set engine_clock_file {}          ;# the engines' mean register insertion, from their views
 set hold_margin 15
 
 # ROUTING

@@ -34,4 +34,19 @@ write_timing_model -corner $view_corner -library_name csu_engine_$view_corner $v
 if {$view_corner eq $slow_corner} {
   write_abstract_lef -bloat_occupied_layers $views/csu_engine.lef
   write_verilog $views/csu_engine.v
+
+  # REGISTER INSERTION DELAY
+  # The Liberty view holds only the earliest and latest clock paths. The top
+  # balances its registers to the mean, which is written here, from a clk
+  # pin driven with no slew.
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin is_register_clock]} { lappend arrivals [get_property $pin arrival_max_rise] }
+  }
+  set clock_file [open $views/csu_engine_clock.txt w]
+  puts $clock_file [format "registers %d" [llength $arrivals]]
+  puts $clock_file [format "insertion_mean_ps %.2f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  puts $clock_file [format "insertion_min_ps %.2f" [tcl::mathfunc::min {*}$arrivals]]
+  puts $clock_file [format "insertion_max_ps %.2f" [tcl::mathfunc::max {*}$arrivals]]
+  close $clock_file
 }
