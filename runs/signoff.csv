@@ -51,6 +51,22 @@ csu_engine,setup_slack_ns,0.035218
 csu_engine,synth_cells,45877
 csu_engine,timed_endpoints,39523
 csu_engine,wire_length_um,259940
+csu_engine_compact,bench_cluster_interval,13.79
+csu_engine_compact,bench_engine_cycles,157
+csu_engine_compact,bench_lanes,4
+csu_engine_compact,cell_area_um2,7597.24
+csu_engine_compact,core_area_um2,13674.4
+csu_engine_compact,die_area_um2,14184.4
+csu_engine_compact,engine_cycles_lane_product,628
+csu_engine_compact,excepted_endpoints,0
+csu_engine_compact,exceptions,1
+csu_engine_compact,hold_slack_ns,0.012495
+csu_engine_compact,period_ns,0.943
+csu_engine_compact,power_mw,42.8497
+csu_engine_compact,setup_slack_ns,0.04185
+csu_engine_compact,synth_cells,46539
+csu_engine_compact,timed_endpoints,39868
+csu_engine_compact,wire_length_um,249177
 csu_engine_eco,bench_cluster_interval,13.79
 csu_engine_eco,bench_engine_cycles,157
 csu_engine_eco,bench_lanes,4
