@@ -1,11 +1,14 @@
 Integration notes
 =================
 
-Balaton-CSU is handed to chip integration as one hard block, ``balaton_csu``,
-586.656 x 257.58 um. The ASIC places it four times, once per detector
-quadrant. Inside it, the eight engines are copies of one hardened partition,
-``csu_engine`` (128.952 x 122.58 um), whose own views are handed over too, so
-that the block can be timed flat. The ports, packet and record formats and
+Balaton-CSU is handed to chip integration as one hard block, ``balaton_csu``.
+The ASIC places it four times, once per detector quadrant. Inside it, the
+eight engines are copies of one hardened partition, ``csu_engine``, whose own
+views are handed over too, so that the block can be timed flat. Release 1.0
+is 586.656 x 257.58 um with engines of 128.952 x 122.58 um. Release 1.1 has
+the same function, ports, clock and budgets on a compact outline of
+550.8 x 245.16 um with engines of 121.608 x 116.64 um (section Release 1.1
+below). The sections after it give release 1.0's figures. The ports, packet and record formats and
 the ordering rules are in the interface note (Balaton-CSU interface), and
 are not repeated here.
 
@@ -70,6 +73,79 @@ Notes on the views:
   same reference.
 
 The figures below are from the signed-off layouts of both levels.
+
+Release 1.1
+-----------
+
+``make handoff-compact`` builds the same set of views of release 1.1 into
+``build/handoff_compact/``. The ports keep their edges, layer, budgets and
+SDC. Their places along each edge are the compact layout's own, since the
+pin placer sets them from the compact placement, so a chip floorplan made
+for release 1.0 must take the new port tables (``balaton_csu_ports.csv`` in
+the hand-off folder).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Block, um
+     - 586.656 x 257.580
+     - 550.800 x 245.160
+   * - Engine partition, um
+     - 128.952 x 122.580
+     - 121.608 x 116.640
+   * - West pins (M4): count, extent along the edge (um)
+     - 152, 77.772 to 179.436
+     - 152, 73.452 to 171.372
+   * - East pins (M4): count, extent along the edge (um)
+     - 85, 77.772 to 180.588
+     - 85, 73.452 to 171.372
+   * - ``clk`` on the west edge, y (um)
+     - 129.084
+     - 122.604
+   * - M9 supply stripes, VDD and VSS (1.98 um on an 8 um pitch)
+     - 73 and 72
+     - 68 and 68
+   * - Bumps in the specification's pad model, VDD and VSS
+     - 90 and 84
+     - 84 and 78
+
+The pad model is release 1.0's (16 um pads on a 40 um grid per rail, the
+first VDD pad at (20, 20) um, VSS offset by 20 um in x and y); ``make
+balaton_csu_compact-bumps`` prints its feed points for the compact die. Each
+engine draws 42.85 mW at TT in its own run, and drops 0.34% on VDD and on
+VSS inside, against its 0.5% share (release 1.0: 0.45% and 0.49%).
+
+In the routed compact top the engine clock pins are reached at 282.7 to
+286.5 ps at SS, with a slew of 14.0 to 14.3 ps. The top registers are
+balanced to the engines' mean register insertion, which the engine's views
+stage writes (``csu_engine_clock.txt`` beside the engine's views). Flat
+timing of the compact layouts (``make flat-timing-compact``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top registers, least, mean and most (ps)
+     - Engine registers, least to most (ps)
+     - Engine means (ps)
+   * - SS
+     - 501.2, 512.0, 517.5
+     - 494.2 to 520.5
+     - 508.1 to 512.0
+   * - FF
+     - 306.6, 312.8, 316.3
+     - 304.9 to 323.3
+     - 311.7 to 315.8
+
+The top registers' mean lies within 4 ps of every engine's mean at SS and
+FF (release 1.0: 3 to 17 ps before them at SS). Flat setup at SS is
++30.6 ps and flat hold at FF +11.6 ps, in both modes. The worst clock slew
+at a tree pin is 51.8 ps at SS, 43.9 ps at TT and 40.7 ps at FF, all at the
+top trunk's buffer ``clk_trunk_west_buf``, against 60 ps at SS and TT.
+
 
 Pins
 ----

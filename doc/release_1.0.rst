@@ -136,7 +136,178 @@ it differs). Timing through the SRAMs, power and IR drop are estimates.
      - >= 90%
      - 99.5% and 99.1%; 99.5% and 98.8%
 
-The README gives the full table of targets and results for both designs.
+The section Targets and results below gives the full table for both designs.
+
+Targets and results
+-------------------
+
+Every figure below comes from the release run, ``make signoff`` on a clean
+checkout of commit 1aee30d in an empty build folder (the target is ``make
+signoff-1.0`` since release 1.1):
+
+- *engine*, *top*, *ECO engine* and *ECO top*: the whole run of each level
+  (``build/signoff/csu_engine.full``, ``balaton_csu.full``,
+  ``csu_engine_eco.full`` and ``balaton_csu_eco.full``);
+- *checks* and *ECO checks*: the project's own checks in the same call
+  (``build/checks``, ``build/checks_eco``, and the floorplan and scan checks
+  in the build folders of each level);
+- *bench*: the bench runs of the whole runs.
+
+Timing through the SRAMs, and every power and IR figure, rest on SRAM views
+that have a typical corner only (timed with a 10% derate) and on the
+specification's SRAM power estimates, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Verdict, engine
+     - SIGNOFF PASS
+     - PASS; ECO PASS (both with ``--release``)
+     - engine; ECO engine
+   * - Engine setup slack, SS (func, shift)
+     - >= 0
+     - +35.2 ps, +2,960 ps; ECO +35.2 ps, +2,955 ps
+     - engine; ECO engine
+   * - Engine hold slack, FF, both modes
+     - >= 0
+     - +14.0 ps; ECO +11.3 ps
+     - engine; ECO engine
+   * - Engine static IR drop, VDD and VSS
+     - <= 0.5%
+     - 0.45% and 0.49%; ECO 0.45% and 0.49%
+     - engine; ECO engine
+   * - Engine DRC, LVS, routing
+     - clean
+     - DRC, LVS and routing checks pass, 0 router violations; ECO DRC, LVS and routing checks pass, 0 router violations
+     - engine; ECO engine
+   * - Engine cells, synthesized
+     - plan 52,000, bar 78,000
+     - 45,877; ECO 46,539
+     - engine; ECO engine
+   * - Engine outline
+     - die at most 15,807 um2
+     - 128.952 x 122.580 um, 15,806.9 um2
+     - engine
+   * - Engine clock slew at registers, TT
+     - <= 60 ps
+     - 24.0 ps; ECO 35.7 ps
+     - engine; ECO engine
+   * - Engine clock skew and insertion delay, SS
+     - reported
+     - 16.3 ps skew, 216.5 ps from the clk pin; ECO 24.6 ps, 217.3 ps
+     - engine; ECO engine
+   * - Engine port register skew, SS
+     - <= 47.2 ps
+     - 10.1 ps; ECO 17.8 ps
+     - engine; ECO engine
+   * - Engine power, TT (estimate)
+     - reported
+     - 42.83 mW; ECO 43.01 mW
+     - engine; ECO engine
+   * - Engine SLVT share
+     - <= 32% of cells
+     - 19.0% of the placed cells; ECO 15.8% of the routed cells (the ECO has no placement stage)
+     - checks; ECO checks
+   * - Engine mutants caught, all and control
+     - >= 85% and >= 70%
+     - 86.7% and 85%; ECO 86.7% and 85%
+     - engine; ECO engine
+   * - Engine coverage, lines and branches
+     - >= 90%
+     - 99.5% and 99.0%; ECO 99.5% and 99.1%
+     - engine; ECO engine
+   * - Verdict, top
+     - SIGNOFF PASS
+     - PASS (with ``--release``); ECO OPEN (open: frozen)
+     - top; ECO top
+   * - Top setup slack, SS (func, shift)
+     - >= 0
+     - +39.8 ps, +854 ps; ECO +39.8 ps, +854 ps
+     - top; ECO top
+   * - Top hold slack, FF, both modes
+     - >= 0
+     - +14.3 ps; ECO +14.3 ps
+     - top; ECO top
+   * - Top static IR drop, bumps to engine pins, VDD and VSS
+     - <= 2.0%
+     - 1.36% and 1.46% at 42.83 mW per engine; ECO 1.37% and 1.46% at 43.01 mW
+     - top; ECO top
+   * - Top DRC, LVS, routing
+     - clean
+     - DRC, LVS and routing checks pass, 0 router violations; ECO DRC, LVS and routing checks pass, 0 router violations
+     - top; ECO top
+   * - Top logic cells, synthesized
+     - plan 26,000, bar 39,000
+     - 11,924
+     - top
+   * - Top outline
+     - die at most 151,111 um2
+     - 586.656 x 257.580 um, 151,110.9 um2
+     - top
+   * - Top column utilization, channels, SLVT share
+     - 56% in each fence; channels under 10 um; <= 32%
+     - 55.95% west, 55.96% east; widest channel 9.96 um; SLVT 8.6% of the placed cells (the ECO'd top is the same layout)
+     - checks
+   * - Top clock slew at registers, TT
+     - <= 60 ps
+     - 24.9 ps; ECO 24.9 ps
+     - top; ECO top
+   * - Top port register skew, SS
+     - <= 47.2 ps
+     - 9.8 ps; ECO 9.8 ps
+     - top; ECO top
+   * - Top power, TT (estimate)
+     - reported
+     - 350.6 mW; ECO 352.1 mW, engines and SRAMs included
+     - top; ECO top
+   * - Top mutants caught, all and control
+     - >= 85% and >= 70%
+     - 100% and 95%; ECO 100% and 90%
+     - top; ECO top
+   * - Top coverage, lines and branches
+     - >= 90%
+     - 99.4% and 98.8%; ECO 99.5% and 98.8%
+     - top; ECO top
+   * - Flat timing, both levels (func, shift)
+     - >= 0
+     - SS setup +24.2 ps, FF hold +13.9 ps in both modes; ECO SS setup +24.2 ps, FF hold +12.1 ps in both modes
+     - checks; ECO checks
+   * - Clock slew at every tree pin, each corner and mode (flat)
+     - <= 60 ps at TT
+     - worst 54.1 ps; ECO 55.8 ps
+     - checks; ECO checks
+   * - Scan shift through all 18 chains
+     - every bit
+     - pass (7,759 cycles, 63,718 bits); ECO pass (7,873 cycles, 64,150 bits)
+     - checks; ECO checks
+   * - Cluster interval x lanes
+     - <= 160
+     - 55.2 (13.79 cycles at 4 lanes)
+     - top (bench)
+   * - Search stage x lanes
+     - <= 1,280
+     - 628 (157 cycles)
+     - top (bench)
+   * - Four-state run after reset
+     - no unknown control output
+     - RTL pass, layout netlists pass; ECO RTL pass, layout netlists pass
+     - checks; ECO checks
+   * - Loop latency; compare
+     - <= 16 cycles; one cycle
+     - 14 cycles at 4 lanes; the assertions in csu_tracker hold in every bench run
+     - bench
+   * - ECO added cell area
+     - <= 2% of the engine
+     - 123.80 um2, 1.645% (PASS)
+     - ECO checks (check_eco_area)
+   * - Final netlist against the RTL (own equivalence run)
+     - equivalent
+     - equivalent; ECO against the patched RTL equivalent
+     - checks; ECO checks
 
 Listed misses
 -------------

@@ -27,3 +27,12 @@ release_1.0_balaton_csu,balaton_csu,signoff,39.8,0,14.3,0,0,2815.5,release_1.0.r
 release_1.0_csu_engine_eco,csu_engine_eco,signoff,35.2,0,11.3,0,0,7647.9,release_1.0.rst
 release_1.0_balaton_csu_eco,balaton_csu_eco,signoff,39.8,0,14.3,0,0,2815.5,release_1.0.rst
 proofs_eco_07fd607,csu_engine_eco,proofs,,,,,,,release_1.0.rst
+compact_engine_ir_place,csu_engine_compact,place,,,,,,,compact_outline.rst
+compact_engine_sram_pairs,csu_engine_compact,final,36.8,0,13.7,0,0,10108,compact_outline.rst
+compact_engine_row_end_pairs,csu_engine_compact,final,31.7,0,13.6,0,0,10108,compact_outline.rst
+compact_engine_sram_feeds,csu_engine_compact,final,33.9,0,13.5,0,0,10119,compact_outline.rst
+compact_top_first,balaton_csu_compact,signoff,41.0,0,13.0,0,0,,compact_outline.rst
+compact_top_trunk_spacing,balaton_csu_compact,final,,0,,0,0,,compact_outline.rst
+compact_top_mean_insertion,balaton_csu_compact,final,85.0,0,11.6,0,0,,compact_outline.rst
+compact_engine_signoff_record,csu_engine_compact,signoff,41.9,0,12.5,0,0,7597.2,compact_signoff.rst
+compact_top_signoff_record,balaton_csu_compact,signoff,87.0,0,11.7,0,0,2820.8,compact_signoff.rst

@@ -17,6 +17,24 @@ balaton_csu,setup_slack_ns,0.039819
 balaton_csu,synth_cells,11924
 balaton_csu,timed_endpoints,19135
 balaton_csu,wire_length_um,405895
+balaton_csu_compact,bench_cluster_interval,13.79
+balaton_csu_compact,bench_engine_cycles,157
+balaton_csu_compact,bench_lanes,4
+balaton_csu_compact,cell_area_um2,2820.76
+balaton_csu_compact,cluster_interval_lane_product,55.16
+balaton_csu_compact,core_area_um2,133320
+balaton_csu_compact,die_area_um2,135034
+balaton_csu_compact,engine_cycles_lane_product,628
+balaton_csu_compact,excepted_endpoints,4
+balaton_csu_compact,exceptions,5
+balaton_csu_compact,hold_slack_ns,0.011668
+balaton_csu_compact,max_delays_ns,0.943
+balaton_csu_compact,period_ns,0.943
+balaton_csu_compact,power_mw,350.752
+balaton_csu_compact,setup_slack_ns,0.087047
+balaton_csu_compact,synth_cells,11924
+balaton_csu_compact,timed_endpoints,19135
+balaton_csu_compact,wire_length_um,394796
 balaton_csu_eco,bench_cluster_interval,13.79
 balaton_csu_eco,bench_engine_cycles,157
 balaton_csu_eco,bench_lanes,4
