@@ -414,4 +414,4 @@ the way. Two steps differ from the list above:
 
 The area and timing figures in the sections above are the estimates made
 before the patch was written; the measured ones are in the ECO run record
-and in the project overview (Balaton-CSU, section Targets and results).
+and in the release note (Balaton-CSU release 1.0, section Targets and results).

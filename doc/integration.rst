@@ -251,9 +251,11 @@ the released block, with the ECO'd engines:
      - 315.2 to 352.4
      - 320.3 to 331.8
 
-The top registers get the clock 3 to 17 ps before the engines' means at SS,
-because the trunk's wires in the row channel share their tracks with the bus
-repeaters. The worst clock slew at a tree pin at TT is 52.2 ps in the top and
+The top registers get the clock 3 to 17 ps before the engines' means at SS.
+The balance of release 1.0 aims at the middle of the earliest and latest
+clock paths of the engine's Liberty view, which lies below the engines' mean
+register arrival (found in the work on release 1.1, which balances to the
+mean). The worst clock slew at a tree pin at TT is 52.2 ps in the top and
 55.8 ps in the engines, against the limit of 60 ps. Flat timing met setup
 and hold in both modes:
 

@@ -99,7 +99,7 @@ pin edges as they are:
 - Column fences at 60% utilization (1.0: 56%): 363 rows high (98.01 um, 40%
   of the die height as in 1.0), with the ingress column 180 sites
   (9.720 um, 59.71%) and the merger column 484 sites (26.136 um, 59.95%)
-  wide. This saves 2.3 um of width.
+  wide. This saves 2.5 um of width.
 
 The row channel stays 9.72 um (36 rows): the largest height under 10 um that
 puts the north engines' origin on the M4 and M5 track grid, and it holds the
@@ -109,7 +109,9 @@ clock trunk and the bus repeaters as in 1.0.
   mirrored top edge at 1.08 + 116.64 - 0.024 um is on the track grid; two
   engines (2 x 116.64 um), the row channel and the margins: 245.16 um.
 - Width: the margins, the ingress column, 1.08 um to the array, four engines
-  and three channels (510.408 um), 1.08 um, the merger column: 550.800 um.
+  and three channels (510.408 um), 1.08 um and the merger column make
+  550.584 um, and putting the array on the track grid and the merger column
+  on the site grid adds 0.216 um: 550.800 um.
 
 The top die is 550.800 x 245.160 um = 135,034.1 um2, 0.71% under the goal.
 Both channel widths stay under the 10 um of plain channel that the

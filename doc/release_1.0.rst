@@ -346,8 +346,11 @@ Known limitations
 - The engine's minimum period in its SS view is 919 ps, 24 ps inside the
   943 ps clock.
 - The top registers get the clock up to 17 ps before the engines' mean at
-  SS, because the trunk shares the row channel's tracks with the bus
-  repeaters. Flat timing passes with it.
+  SS. Flat timing passes with it. This note first gave the trunk's shared
+  tracks in the row channel as the cause; the work on release 1.1 found it
+  in the balance target, the middle of the earliest and latest clock paths
+  of the engine's Liberty view, which lies below the engines' mean register
+  arrival (``runs/compact_outline.rst``).
 - 781 buffers from the router's crosstalk repair stay in the top; no limit
   asks for them.
 - Eight mutants of the frozen design pass every bench run. Seven change no

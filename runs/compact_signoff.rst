@@ -10,8 +10,8 @@ Engine
 ------
 
 ``signoff run signoff/csu_engine_compact.toml -j 4 --record --out
-build/signoff/csu_engine_compact.full`` on the working tree of commit
-6fd1370 (the record is in the commit after it):
+build/signoff/csu_engine_compact.full`` on the engine built by the flow of
+commit 6fd1370 (the record is in commit d993706):
 
 .. code-block:: text
 
@@ -68,9 +68,9 @@ Top
 ---
 
 ``signoff run signoff/balaton_csu_compact.toml -j 8 --record --out
-build/signoff/balaton_csu_compact.full`` on the working tree of commit
-d993706, after the engine's run, with the engines at the compact engine's
-42.85 mW:
+build/signoff/balaton_csu_compact.full`` on the top built by the flow of
+commit 4768f4c, with the configuration of commit d993706 (the engines at the
+compact engine's 42.85 mW), after the engine's run:
 
 .. code-block:: text
 
@@ -124,3 +124,26 @@ The mutation draw of the top is the ECO'd top's, with the same two control
 survivors (93 in ``u_engine0``'s ``csu_engine_regs``, and 94 in
 ``u_engine2``'s ``csu_result``). They are listed with the other survivors in
 ``proofs/README.rst``.
+
+Release run
+-----------
+
+``make signoff`` on a clean checkout of commit ddca84d at a path with the
+locked files beside it, in an empty build folder, ended with status 0 after
+89 min 31 s:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS csu_engine_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS balaton_csu_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   make signoff: no level or check failed (each level's verdict ends its run's log)
+
+The lock check passed at both levels (35 locked files compared), which
+covers review row C3. The final DEF, netlist, GDS and views of both levels
+are the record runs' byte for byte (compared by ``cmp``), so the record
+check compared the same layouts. ``make handoff-compact
+handoff-compact-check`` in the same build folder afterwards built and read
+back 27 files.

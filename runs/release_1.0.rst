@@ -3,8 +3,8 @@ Release 1.0: the runs
 
 The runs that decided release 1.0 (``doc/release_1.0.rst``), in the order
 they ran, failed ones included. Figures of the layouts are in the project
-overview (Balaton-CSU, section Targets and results) and in the ECO run
-record.
+note (Balaton-CSU release 1.0, section Targets and results) and in the ECO
+run record.
 
 Frozen check of the ECO'd top, tried again
 ------------------------------------------
@@ -27,6 +27,10 @@ database as ``frozen.start`` failed on the database itself:
 The ECO'd top's database is the frozen one byte for byte too, so no start
 file can differ from it. The pending row stays, with this try in its
 reason.
+
+The same call was made once more with sign-off 1.6d on the working build of
+commit 5aba12e, during the work on release 1.1, and stopped the same way
+(``OPEN  frozen  0 of 1 items passed, 5 s``).
 
 First release call, commit 1fbe435 (failed)
 --------------------------------------------

@@ -36,3 +36,6 @@ compact_top_trunk_spacing,balaton_csu_compact,final,,0,,0,0,,compact_outline.rst
 compact_top_mean_insertion,balaton_csu_compact,final,85.0,0,11.6,0,0,,compact_outline.rst
 compact_engine_signoff_record,csu_engine_compact,signoff,41.9,0,12.5,0,0,7597.2,compact_signoff.rst
 compact_top_signoff_record,balaton_csu_compact,signoff,87.0,0,11.7,0,0,2820.8,compact_signoff.rst
+frozen_check_retry_5aba12e,balaton_csu_eco,signoff,,,,,,,release_1.0.rst
+release_1.1_csu_engine_compact,csu_engine_compact,signoff,41.9,0,12.5,0,0,7597.2,compact_signoff.rst
+release_1.1_balaton_csu_compact,balaton_csu_compact,signoff,87.0,0,11.7,0,0,2820.8,compact_signoff.rst

@@ -182,7 +182,7 @@ def rows(old, new):
         ('Top DRC, LVS, routing', 'clean', both(lambda build: clean(build.top)), 'top'),
         ('Top outline', 'release 1.1: die at most 136,000 um2', outline('top'), 'top'),
         ('Top fence utilization', 'the outline\'s', both(fences), 'checks'),
-        ('Channels between engines', '<= 10 um', both(channels), 'checks'),
+        ('Plain channels (vertical and row), widest', '<= 10 um', both(channels), 'checks'),
         ('Top SLVT share', '<= 32% of cells', slvt('top_dir'), 'checks'),
         ('Top clock slew at registers, TT', '<= 60 ps', level('top', 'clock_slew_ps', '{:.1f} ps'), 'top'),
         ('Top power, TT (estimate)', 'reported', level('top', 'power_mw', '{:.1f} mW'), 'top'),
