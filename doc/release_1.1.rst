@@ -59,9 +59,9 @@ Sign-off verdicts
      - SIGNOFF PASS, 30 checks passed (lock, levels and record included)
 
 The project's checks of the same call: equivalence of the compact engine
-with the patched RTL, floorplan and scan checks of both compact layouts (utilization,
-channels, keep-outs, Vt mix, layers, macros, chains, on the routed
-databases), four-state runs of the patched RTL and of both layout netlists,
+with the patched RTL, floorplan and scan checks of both compact layouts
+(utilization, channels, keep-outs, Vt mix, layers, macros, chains, on the
+routed databases), four-state runs of the patched RTL and of both layout netlists,
 scan shift through all 18 chains, flat timing in both modes, clock slew at
 every tree pin at SS, TT and FF in both modes (60 ps at SS and TT), and the
 mutant proofs on the patched RTL (``make proofs-eco``) all passed. After the
