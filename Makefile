@@ -5,11 +5,9 @@ ENGINE := $(BUILD)/csu_engine
 TOP := $(BUILD)/balaton_csu
 
 .PHONY: all rebuild synth place early checks FORCE
-.PHONY: csu_engine-synth csu_engine-floorplan csu_engine-pdn csu_engine-place csu_engine-views
-.PHONY: csu_engine-clock csu_engine-route csu_engine-final csu_engine-gds csu_engine-signoff
+.PHONY: csu_engine-signoff
 .PHONY: csu_engine-equiv csu_engine-equiv-place
-.PHONY: balaton_csu-synth balaton_csu-floorplan balaton_csu-pdn balaton_csu-place
-.PHONY: balaton_csu-clock balaton_csu-route balaton_csu-final balaton_csu-gds balaton_csu-bumps balaton_csu-signoff
+.PHONY: balaton_csu-bumps balaton_csu-signoff
 .PHONY: csu_engine-early balaton_csu-early csu_engine-checks balaton_csu-checks
 .PHONY: csu_engine-picture balaton_csu-picture
 
@@ -44,16 +42,6 @@ engine_views = $(1)/views/csu_engine.lef $(1)/views/csu_engine_clock.txt $(forea
 ENGINE_VIEWS := $(call engine_views,$(ENGINE))
 
 # ENGINE
-csu_engine-synth: $(ENGINE)/synth.v
-csu_engine-floorplan: $(ENGINE)/floorplan.odb
-csu_engine-pdn: $(ENGINE)/pdn.odb
-csu_engine-place: $(ENGINE)/place.odb
-csu_engine-views: $(ENGINE)/views/csu_engine.lef
-csu_engine-clock: $(ENGINE)/clock.odb
-csu_engine-route: $(ENGINE)/route.odb
-csu_engine-final: $(ENGINE)/final.odb
-csu_engine-gds: $(ENGINE)/final.gds
-
 $(ENGINE)/synth.sum: FORCE
 	$(call stamp,$(ENGINE_RTL) constraints/csu_engine_func.sdc $(SYNTH_SCRIPT) $(COMMON))
 
@@ -63,29 +51,30 @@ $(ENGINE)/synth.v: $(ENGINE)/synth.sum
 
 # ENGINE LAYOUT
 # The stages from the synthesized netlist in folder $(1) to the routed
-# engine, its views and its GDS. File $(2) holds the settings of another
-# outline over the flow's own (none for release 1.0).
+# engine, its views and its GDS, with targets named $(3)-STAGE. File $(2)
+# holds the settings of another outline over the flow's own (none for
+# release 1.0).
+# The stamp of engine stage $(2) in folder $(1), which reads $(3) of that
+# folder and the settings file $(4)
+define engine_stage
+$(1)/$(2).sum: $(1)/$(3) FORCE
+	$$(call stamp,$(1)/$(3) constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/$(2).tcl $(4) $$(COMMON))
+endef
+
 define engine_layout
-$(1)/floorplan.sum: $(1)/synth.v FORCE
-	$$(call stamp,$(1)/synth.v constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/floorplan.tcl $(2) $$(COMMON))
-
-$(1)/pdn.sum: $(1)/floorplan.odb FORCE
-	$$(call stamp,$(1)/floorplan.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/pdn.tcl $(2) $$(COMMON))
-
-$(1)/place.sum: $(1)/pdn.odb FORCE
-	$$(call stamp,$(1)/pdn.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/place.tcl $(2) $$(COMMON))
-
-$(1)/clock.sum: $(1)/place.odb FORCE
-	$$(call stamp,$(1)/place.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/clock.tcl $(2) $$(COMMON))
-
-$(1)/route.sum: $(1)/clock.odb FORCE
-	$$(call stamp,$(1)/clock.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/route.tcl $(2) $$(COMMON))
-
-$(1)/final.sum: $(1)/route.odb FORCE
-	$$(call stamp,$(1)/route.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/final.tcl $(2) $$(COMMON))
-
-$(1)/views.sum: $(1)/final.odb FORCE
-	$$(call stamp,$(1)/final.odb constraints/csu_engine_func.sdc flow/csu_engine/setup.tcl flow/csu_engine/views.tcl $(2) $$(COMMON))
+.PHONY: $(3)-synth $(3)-floorplan $(3)-pdn $(3)-place $(3)-clock $(3)-route $(3)-final $(3)-views $(3)-gds
+$(3)-synth: $(1)/synth.v
+$(3)-views: $(1)/views/csu_engine.lef
+$(3)-gds: $(1)/final.gds
+$(foreach stage,floorplan pdn place clock route final,$(3)-$(stage): $(1)/$(stage).odb
+)
+$(call engine_stage,$(1),floorplan,synth.v,$(2))
+$(call engine_stage,$(1),pdn,floorplan.odb,$(2))
+$(call engine_stage,$(1),place,pdn.odb,$(2))
+$(call engine_stage,$(1),clock,place.odb,$(2))
+$(call engine_stage,$(1),route,clock.odb,$(2))
+$(call engine_stage,$(1),final,route.odb,$(2))
+$(call engine_stage,$(1),views,final.odb,$(2))
 
 $(1)/%.odb: $(1)/%.sum
 	FLOW_BUILD=$(1) FLOW_SETTINGS=$(2) $$(PNR_RUN) flow/csu_engine/$$*.tcl > $(1)/$$*.log 2>&1
@@ -111,7 +100,7 @@ $(1)/final.gds: $(1)/gds.sum
 	mv $(1)/final.partial.gds $$@
 endef
 
-$(eval $(call engine_layout,$(ENGINE),))
+$(eval $(call engine_layout,$(ENGINE),,csu_engine))
 
 # EQUIVALENCE
 # The placed netlist for CI, and the final one for sign-off, each against the RTL.
@@ -144,15 +133,6 @@ csu_engine-signoff: $(ENGINE)/final.gds $(ENGINE)/views/csu_engine.lef
 	$(ENGINE_WHOLE_RUN)
 
 # TOP
-balaton_csu-synth: $(TOP)/synth.v
-balaton_csu-floorplan: $(TOP)/floorplan.odb
-balaton_csu-pdn: $(TOP)/pdn.odb
-balaton_csu-place: $(TOP)/place.odb
-balaton_csu-clock: $(TOP)/clock.odb
-balaton_csu-route: $(TOP)/route.odb
-balaton_csu-final: $(TOP)/final.odb
-balaton_csu-gds: $(TOP)/final.gds
-
 # The engines stay black boxes in the top's synthesis. Their ports are
 # registered, so the default guess of 40% of the period inside each engine
 # matches the budget. The top's units keep their modules, so that the
@@ -168,9 +148,15 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 
 # TOP LAYOUT
 # The stages from the synthesized netlist in folder $(1) to the routed top
-# and its GDS, around the engine of folder $(2), with the settings file $(3)
-# of another outline over the flow's own (none for release 1.0).
+# and its GDS, around the engine of folder $(2), with targets named
+# $(4)-STAGE and the settings file $(3) of another outline over the flow's
+# own (none for release 1.0).
 define top_layout
+.PHONY: $(4)-synth $(4)-floorplan $(4)-pdn $(4)-place $(4)-clock $(4)-route $(4)-final $(4)-gds
+$(4)-synth: $(1)/synth.v
+$(4)-gds: $(1)/final.gds
+$(foreach stage,floorplan pdn place clock route final,$(4)-$(stage): $(1)/$(stage).odb
+)
 $(1)/floorplan.sum: $(1)/synth.v $(2)/views/csu_engine.lef FORCE
 	$$(call stamp,$(1)/synth.v $(call engine_views,$(2)) constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/floorplan.tcl $(3) $$(COMMON))
 
@@ -205,7 +191,7 @@ $(1)/final.gds: $(1)/gds.sum
 	mv $(1)/final.partial.gds $$@
 endef
 
-$(eval $(call top_layout,$(TOP),$(ENGINE),))
+$(eval $(call top_layout,$(TOP),$(ENGINE),,balaton_csu))
 
 # Bump feed points of the power grid, printed for the [power] table of the
 # sign-off configuration.

@@ -9,17 +9,6 @@ COMPACT_TOP := $(COMPACT)/balaton_csu
 ENGINE_COMPACT_SETTINGS := flow/csu_engine/compact.tcl
 TOP_COMPACT_SETTINGS := flow/balaton_csu/compact.tcl
 
-.PHONY: csu_engine_compact-synth csu_engine_compact-place csu_engine_compact-clock csu_engine_compact-route csu_engine_compact-final
-.PHONY: csu_engine_compact-views csu_engine_compact-gds
-
-csu_engine_compact-synth: $(COMPACT_ENGINE)/synth.v
-csu_engine_compact-place: $(COMPACT_ENGINE)/place.odb
-csu_engine_compact-clock: $(COMPACT_ENGINE)/clock.odb
-csu_engine_compact-route: $(COMPACT_ENGINE)/route.odb
-csu_engine_compact-final: $(COMPACT_ENGINE)/final.odb
-csu_engine_compact-views: $(COMPACT_ENGINE)/views/csu_engine.lef
-csu_engine_compact-gds: $(COMPACT_ENGINE)/final.gds
-
 # ENGINE
 # Synthesized from the patched RTL with the frozen engine's script and
 # constraints, as the ECO'd engine is.
@@ -30,20 +19,9 @@ $(COMPACT_ENGINE)/synth.v: $(COMPACT_ENGINE)/synth.sum
 	SYNTH_TOP=csu_engine SYNTH_OUT=$(COMPACT_ENGINE) SYNTH_FILES="$(eco_rtl)" SYNTH_BLACKBOXES="" \
 	  SYNTH_SDC=constraints/csu_engine_func.sdc $(SYNTH_RUN) > $(COMPACT_ENGINE)/synth.log 2>&1
 
-$(eval $(call engine_layout,$(COMPACT_ENGINE),$(ENGINE_COMPACT_SETTINGS)))
+$(eval $(call engine_layout,$(COMPACT_ENGINE),$(ENGINE_COMPACT_SETTINGS),csu_engine_compact))
 
 # TOP
-.PHONY: balaton_csu_compact-synth balaton_csu_compact-place balaton_csu_compact-clock balaton_csu_compact-route
-.PHONY: balaton_csu_compact-final
-.PHONY: balaton_csu_compact-gds
-
-balaton_csu_compact-synth: $(COMPACT_TOP)/synth.v
-balaton_csu_compact-place: $(COMPACT_TOP)/place.odb
-balaton_csu_compact-clock: $(COMPACT_TOP)/clock.odb
-balaton_csu_compact-route: $(COMPACT_TOP)/route.odb
-balaton_csu_compact-final: $(COMPACT_TOP)/final.odb
-balaton_csu_compact-gds: $(COMPACT_TOP)/final.gds
-
 # The top's RTL in the patched copy, with the frozen top's script, settings
 # and constraints.
 $(COMPACT_TOP)/synth.sum: $(ECO)/tree.done FORCE
@@ -53,7 +31,7 @@ $(COMPACT_TOP)/synth.v: $(COMPACT_TOP)/synth.sum
 	SYNTH_TOP=balaton_csu SYNTH_OUT=$(COMPACT_TOP) SYNTH_FILES="$(ECO_TOP_RTL)" SYNTH_BLACKBOXES="csu_engine" \
 	  SYNTH_KEEP="$(TOP_UNITS)" SYNTH_SDC=constraints/balaton_csu_func.sdc $(SYNTH_RUN) > $(COMPACT_TOP)/synth.log 2>&1
 
-$(eval $(call top_layout,$(COMPACT_TOP),$(COMPACT_ENGINE),$(TOP_COMPACT_SETTINGS)))
+$(eval $(call top_layout,$(COMPACT_TOP),$(COMPACT_ENGINE),$(TOP_COMPACT_SETTINGS),balaton_csu_compact))
 
 # Bump feed points of the compact top's grid, for the [power] table of its
 # sign-off configuration.

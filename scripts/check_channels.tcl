@@ -14,25 +14,16 @@ if {[llength $engines] != 8} { fail "[llength $engines] engines placed, not 8" }
 # it across the gap.
 foreach engine $engines {
   set box [$engine getBBox]
-  set east ""
-  set north ""
-  foreach other $engines {
-    if {$other eq $engine} continue
-    set near [$other getBBox]
-    if {[$near yMin] < [$box yMax] && [$near yMax] > [$box yMin] && [$near xMin] >= [$box xMax]} {
-      set gap [um [expr {[$near xMin] - [$box xMax]}]]
-      if {$east eq "" || $gap < $east} { set east $gap }
+  foreach direction {east north} {
+    set near [engine_neighbour $engine $engines $direction]
+    if {$near eq ""} continue
+    if {$direction eq "east"} {
+      set gap [um [expr {[[$near getBBox] xMin] - [$box xMax]}]]
+    } else {
+      set gap [um [expr {[[$near getBBox] yMin] - [$box yMax]}]]
     }
-    if {[$near xMin] < [$box xMax] && [$near xMax] > [$box xMin] && [$near yMin] >= [$box yMax]} {
-      set gap [um [expr {[$near yMin] - [$box yMax]}]]
-      if {$north eq "" || $gap < $north} { set north $gap }
-    }
-  }
-  foreach {direction gap} [list east $east north $north] {
-    if {$gap ne ""} {
-      puts [format "%s: channel %s %.3f um" [$engine getName] $direction $gap]
-      if {$gap > $limit} { fail [format "%s has a %.3f um channel to the %s" [$engine getName] $gap $direction] }
-    }
+    puts [format "%s: channel %s %.3f um" [$engine getName] $direction $gap]
+    if {$gap > $limit} { fail [format "%s has a %.3f um channel to the %s" [$engine getName] $gap $direction] }
   }
 }
 

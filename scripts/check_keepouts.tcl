@@ -21,28 +21,19 @@ foreach inst $macros {
     [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
 }
 
-# The vertical channels of the top: between two engines of a row, over the
-# height of that row.
+# The vertical channels of the top: between each engine and its neighbour
+# to the east, over the height that they share.
 set engines {}
 foreach inst $macros {
   if {[[$inst getMaster] getName] eq "csu_engine"} { lappend engines $inst }
 }
 foreach west $engines {
+  set east [engine_neighbour $west $engines east]
+  if {$east eq ""} continue
   set west_box [$west getBBox]
-  foreach east $engines {
-    set east_box [$east getBBox]
-    if {[$east_box xMin] < [$west_box xMax] || [$east_box yMin] != [$west_box yMin]} continue
-    set nearer 0
-    foreach other $engines {
-      set other_box [$other getBBox]
-      if {[$other_box yMin] == [$west_box yMin] && [$other_box xMin] >= [$west_box xMax] && [$other_box xMin] < [$east_box xMin]} {
-        set nearer 1
-      }
-    }
-    if {$nearer} continue
-    lappend boxes [list "channel [$west getName]-[$east getName]" [$west_box xMax] [$west_box yMin] \
-      [$east_box xMin] [$west_box yMax]]
-  }
+  set east_box [$east getBBox]
+  lappend boxes [list "channel [$west getName]-[$east getName]" [$west_box xMax] \
+    [expr {max([$west_box yMin], [$east_box yMin])}] [$east_box xMin] [expr {min([$west_box yMax], [$east_box yMax])}]]
 }
 
 set found 0

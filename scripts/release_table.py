@@ -16,6 +16,8 @@ class Build:
     def __init__(self, root, engine, top, checks, engine_dir, top_dir, floorplan_dir):
         self.root = root
         self.floorplan_dir = floorplan_dir
+        # Both releases run the patched RTL's four-state check in the ECO's folder.
+        self.rtl_checks = 'checks_eco'
         self.engine = self.report(engine)
         self.top = self.report(top)
         self.checks = checks
@@ -105,16 +107,13 @@ def scan(build):
 
 
 def xcheck(build):
-    def state(name):
-        path = os.path.join(build.root, build.checks, name)
+    def state(folder, name):
+        path = os.path.join(build.root, folder, name)
         if not os.path.exists(path):
             return 'not run'
         return 'pass' if any('XCHECK PASS' in line for line in open(path)) else 'FAIL'
-    rtl = build.checks.replace('checks_compact', 'checks_eco')
-    rtl_path = os.path.join(build.root, rtl, 'xcheck_rtl.log')
-    rtl_state = ('pass' if any('XCHECK PASS' in line for line in open(rtl_path)) else 'FAIL') \
-        if os.path.exists(rtl_path) else 'not run'
-    return 'RTL {}, layout netlists {}'.format(rtl_state, state('xcheck_final.log'))
+    return 'RTL {}, layout netlists {}'.format(state(build.rtl_checks, 'xcheck_rtl.log'),
+                                               state(build.checks, 'xcheck_final.log'))
 
 
 def check_log(build, folder, name, regex, form):
@@ -141,6 +140,10 @@ def rows(old, new):
                                                figure(report, 'die_height_um', '{:.3f}'),
                                                figure(report, 'die_area_um2', '{:,.1f}'))
         return both(one)
+
+    def mutants(attr, all_form):
+        return both(lambda build: '{} and {}'.format(figure(getattr(build, attr), 'mutants_percent', all_form),
+                                                    figure(getattr(build, attr), 'control_mutants_percent', '{:.0f}%')))
 
     def slvt(attr):
         return both(lambda build: check_log(build, getattr(build, attr), 'vt_mix', r'are SLVT, ([\d.]+)%',
@@ -172,9 +175,7 @@ def rows(old, new):
         ('Engine insertion delay from the clk pin, SS', 'reported', level('engine', 'clock_latency_ns', '{:.1f} ps', 1000), 'engine'),
         ('Engine power, TT (estimate)', 'reported', level('engine', 'power_mw', '{:.2f} mW'), 'engine'),
         ('Engine SLVT share', '<= 32% of cells', slvt('engine_dir'), 'checks'),
-        ('Engine mutants caught, all and control', '>= 85% and >= 70%',
-         both(lambda build: '{} and {}'.format(figure(build.engine, 'mutants_percent', '{:.1f}%'),
-                                              figure(build.engine, 'control_mutants_percent', '{:.0f}%'))), 'engine'),
+        ('Engine mutants caught, all and control', '>= 85% and >= 70%', mutants('engine', '{:.1f}%'), 'engine'),
         ('Verdict, top', 'SIGNOFF PASS', both(lambda build: verdict(build.top)), 'top'),
         ('Top setup slack, SS (func)', '>= 0', level('top', 'setup_slack_func_SS_ns', '{:+.1f} ps', 1000), 'top'),
         ('Top hold slack, FF (func)', '>= 0', level('top', 'hold_slack_func_FF_ns', '{:+.1f} ps', 1000), 'top'),
@@ -186,9 +187,7 @@ def rows(old, new):
         ('Top SLVT share', '<= 32% of cells', slvt('top_dir'), 'checks'),
         ('Top clock slew at registers, TT', '<= 60 ps', level('top', 'clock_slew_ps', '{:.1f} ps'), 'top'),
         ('Top power, TT (estimate)', 'reported', level('top', 'power_mw', '{:.1f} mW'), 'top'),
-        ('Top mutants caught, all and control', '>= 85% and >= 70%',
-         both(lambda build: '{} and {}'.format(figure(build.top, 'mutants_percent', '{:.0f}%'),
-                                              figure(build.top, 'control_mutants_percent', '{:.0f}%'))), 'top'),
+        ('Top mutants caught, all and control', '>= 85% and >= 70%', mutants('top', '{:.0f}%'), 'top'),
         ('Flat timing, both levels, both modes', '>= 0', both(flat), 'checks'),
         ('Clock slew at every tree pin, TT (flat)', '<= 60 ps', both(slew, 'TT'), 'checks'),
         ('Clock slew at every tree pin, SS (flat)', 'release 1.1: <= 60 ps', both(slew, 'SS'), 'checks'),
