@@ -145,6 +145,9 @@ FF (release 1.0: 3 to 17 ps before them at SS). Flat setup at SS is
 +30.6 ps and flat hold at FF +11.6 ps, in both modes. The worst clock slew
 at a tree pin is 51.8 ps at SS, 43.9 ps at TT and 40.7 ps at FF, all at the
 top trunk's buffer ``clk_trunk_west_buf``, against 60 ps at SS and TT.
+These figures of release 1.1 come from ``make signoff`` on a clean checkout
+of commit ddca84d, which is release 1.1 (the note Balaton-CSU release 1.1),
+and its ``make handoff-compact``.
 
 
 Pins

@@ -172,11 +172,39 @@ and the rows on either side) hold no repeaters, as in release 1.0.
 .. image:: ../doc/images/balaton_csu_compact.png
    :alt: Routed compact top
 
-Not run here
-------------
+Checks seen to fail
+-------------------
 
-The whole runs of both compact levels are recorded in the release note's
-runs (see the run table). Release 1.0 was not rebuilt by these changes
+The checks added for the compact levels were each run once on a bad input:
+
+- The keep-out check on a copy of the compact engine with one buffer moved
+  beside ``u_map``, and on a copy of the compact top with one moved into the
+  channel east of ``u_engine0``:
+
+  .. code-block:: text
+
+     FAIL _052306_ (BUFx4_ASAP7_75t_L) lies in the keep-out of u_map.u_macro
+     FAIL input1 (BUFx2_ASAP7_75t_L) lies in the keep-out of channel u_engine0-u_engine1
+
+- The clock slew check with the 60 ps limit at SS on release 1.0's frozen
+  layouts (``SLEW_LIMIT_CORNERS=SS make clock-slew``):
+
+  .. code-block:: text
+
+     FAIL 60.6 ps at u_engine0/clkbuf_sram_u_tmpl_b_u_macro/A
+     FAIL 60.4 ps at clk_trunk_column1_buf/A
+     CLOCK SLEW func SS FAIL
+
+- The utilization check with its 56% default on the compact engine's
+  floorplan: ``FAIL utilization 64.77% is not within 1.0 points of 56.0%``.
+
+Other runs
+----------
+
+The whole runs of both compact levels are in ``runs/compact_signoff.rst``.
+Two earlier whole runs of the compact engine were stopped by hand, on the
+first floorplan after the review found the row ends east of ``u_map`` and
+on the second for the SRAM clock feeds, so neither reached a verdict. Release 1.0 was not rebuilt by these changes
 except to check that its engine and top layouts stay the same: a build of
 the frozen engine and top in a scratch folder gave the committed release's
 final DEF, netlist and SPEF byte for byte.

@@ -39,3 +39,7 @@ compact_top_signoff_record,balaton_csu_compact,signoff,87.0,0,11.7,0,0,2820.8,co
 frozen_check_retry_5aba12e,balaton_csu_eco,signoff,,,,,,,release_1.0.rst
 release_1.1_csu_engine_compact,csu_engine_compact,signoff,41.9,0,12.5,0,0,7597.2,compact_signoff.rst
 release_1.1_balaton_csu_compact,balaton_csu_compact,signoff,87.0,0,11.7,0,0,2820.8,compact_signoff.rst
+compact_engine_signoff_stopped_first,csu_engine_compact,signoff,,,,,,,compact_outline.rst
+compact_engine_signoff_stopped_second,csu_engine_compact,signoff,,,,,,,compact_outline.rst
+check_keepouts_bad_copies,csu_engine_compact,check,,,,,,,compact_outline.rst
+check_slew_ss_on_release_1.0,balaton_csu,check,,,,,,,compact_outline.rst
