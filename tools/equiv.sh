@@ -40,6 +40,16 @@ if count != 1:
 open(sys.argv[2], "w").write(header + ";" + body)
 EOF
 
+# HINTS
+# A synthesis with inferred clock gates writes the folder hints, whose
+# hints.lec names the keys that the job needs; else the stages serve.
+hints=stages
+needs=""
+if [ -f "$base/hints/hints.lec" ]; then
+  hints=hints
+  needs=$(sed -n 's/^# the job needs //p' "$base/hints/hints.lec")
+fi
+
 # JOB
 # scan_en is held at 0, the functional mode. The tap cells have no function.
 # The RTL leaves some values open (x), which synthesis may fill as it likes.
@@ -56,7 +66,8 @@ golden_x: dont_care
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
-hints: ['stages']
+hints: ['$hints']
+$needs
 ignored_cells: ['TAPCELL*']
 threads: $EQUIV_THREADS
 budget_wall_s: 3600

@@ -28,8 +28,19 @@ read_rtl -top $top {*}$::env(SYNTH_FILES)
 foreach module $::env(SYNTH_BLACKBOXES) { read_rtl -blackbox $module }
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# CLOCK GATES
+# With SYNTH_GATE_BITS, register banks that share an enable of at least that
+# many bits get inferred gates of the kit's ICGx1, whose test enable the
+# synthesis ties to scan_en. The gates written in the RTL stay. The hints
+# for the equivalence check go to the folder hints.
+set gating [expr {[info exists ::env(SYNTH_GATE_BITS)] && $::env(SYNTH_GATE_BITS) ne ""}]
+if {$gating} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits $::env(SYNTH_GATE_BITS)
+}
+
 # BUILD
 synthesize -stages $out/stages
+if {$gating} { write_hints $out/hints }
 report_results
 report_cell_usage > $out/synth.cells
 write_netlist $out/synth.v
