@@ -30,12 +30,17 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # CLOCK GATES
 # With SYNTH_GATE_BITS, register banks that share an enable of at least that
-# many bits get inferred gates of the kit's ICGx1, whose test enable the
-# synthesis ties to scan_en. The gates written in the RTL stay. The hints
-# for the equivalence check go to the folder hints.
+# many bits get inferred gates of the kit's ICGx1, but for the registers that
+# SYNTH_GATE_EXCEPT names. Synthesis ties their test enables low, and the
+# scan swap puts them on scan_en. The gates written in the RTL stay. The
+# hints for the equivalence check go to the folder hints.
 set gating [expr {[info exists ::env(SYNTH_GATE_BITS)] && $::env(SYNTH_GATE_BITS) ne ""}]
 if {$gating} {
-  set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits $::env(SYNTH_GATE_BITS)
+  set except {}
+  if {[info exists ::env(SYNTH_GATE_EXCEPT)] && $::env(SYNTH_GATE_EXCEPT) ne ""} {
+    set except [list -except $::env(SYNTH_GATE_EXCEPT)]
+  }
+  set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits $::env(SYNTH_GATE_BITS) {*}$except
 }
 
 # BUILD
