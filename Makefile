@@ -51,9 +51,9 @@ $(ENGINE)/synth.v: $(ENGINE)/synth.sum
 
 # ENGINE LAYOUT
 # The stages from the synthesized netlist in folder $(1) to the routed
-# engine, its views and its GDS, with targets named $(3)-STAGE. File $(2)
-# holds the settings of another outline over the flow's own (none for
-# release 1.0).
+# engine, its views and its GDS, with targets named $(3)-STAGE. Files $(2)
+# hold the settings of another outline over the flow's own (none for
+# release 1.0), and files $(4) other inputs that the settings name.
 # The stamp of engine stage $(2) in folder $(1), which reads $(3) of that
 # folder and the settings file $(4)
 define engine_stage
@@ -68,23 +68,23 @@ $(3)-views: $(1)/views/csu_engine.lef
 $(3)-gds: $(1)/final.gds
 $(foreach stage,floorplan pdn place clock route final,$(3)-$(stage): $(1)/$(stage).odb
 )
-$(call engine_stage,$(1),floorplan,synth.v,$(2))
-$(call engine_stage,$(1),pdn,floorplan.odb,$(2))
-$(call engine_stage,$(1),place,pdn.odb,$(2))
-$(call engine_stage,$(1),clock,place.odb,$(2))
-$(call engine_stage,$(1),route,clock.odb,$(2))
-$(call engine_stage,$(1),final,route.odb,$(2))
-$(call engine_stage,$(1),views,final.odb,$(2))
+$(call engine_stage,$(1),floorplan,synth.v,$(2) $(4))
+$(call engine_stage,$(1),pdn,floorplan.odb,$(2) $(4))
+$(call engine_stage,$(1),place,pdn.odb,$(2) $(4))
+$(call engine_stage,$(1),clock,place.odb,$(2) $(4))
+$(call engine_stage,$(1),route,clock.odb,$(2) $(4))
+$(call engine_stage,$(1),final,route.odb,$(2) $(4))
+$(call engine_stage,$(1),views,final.odb,$(2) $(4))
 
 $(1)/%.odb: $(1)/%.sum
-	FLOW_BUILD=$(1) FLOW_SETTINGS=$(2) $$(PNR_RUN) flow/csu_engine/$$*.tcl > $(1)/$$*.log 2>&1
+	FLOW_BUILD=$(1) FLOW_SETTINGS="$(2)" $$(PNR_RUN) flow/csu_engine/$$*.tcl > $(1)/$$*.log 2>&1
 
 # Views of the routed engine, with extracted parasitics: the abstract, the
 # netlist, and Liberty and SPEF for each corner. One session a corner: with
 # several corners loaded, every view would get the slow clock-to-output.
 $(1)/views/csu_engine.lef: $(1)/views.sum
 	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$$$corner FLOW_BUILD=$(1) FLOW_SETTINGS=$(2) $$(PNR_RUN) flow/csu_engine/views.tcl > $(1)/views_$$$$corner.log 2>&1 || exit 1; \
+	  VIEW_CORNER=$$$$corner FLOW_BUILD=$(1) FLOW_SETTINGS="$(2)" $$(PNR_RUN) flow/csu_engine/views.tcl > $(1)/views_$$$$corner.log 2>&1 || exit 1; \
 	done
 
 # GDS
@@ -178,7 +178,7 @@ $(1)/final.sum: $(1)/route.odb FORCE
 	$$(call stamp,$(1)/route.odb $(call engine_views,$(2)) constraints/balaton_csu_func.sdc flow/balaton_csu/setup.tcl flow/balaton_csu/final.tcl flow/balaton_csu/arrival.tcl $(3) $$(COMMON))
 
 $(1)/%.odb: $(1)/%.sum
-	FLOW_BUILD=$(1) FLOW_SETTINGS=$(3) $$(PNR_RUN) flow/balaton_csu/$$*.tcl > $(1)/$$*.log 2>&1
+	FLOW_BUILD=$(1) FLOW_SETTINGS="$(3)" $$(PNR_RUN) flow/balaton_csu/$$*.tcl > $(1)/$$*.log 2>&1
 
 # The top's GDS takes in each engine's own GDS in place of its abstract.
 $(1)/gds.sum: $(1)/final.odb $(2)/final.gds FORCE
@@ -258,9 +258,10 @@ csu_engine-gate: $(ENGINE)/place.odb
 	  grep "^GATE" $(ENGINE)/gate.log; exit $$rc
 
 # SIGN-OFF OF A RELEASE
-# make signoff rebuilds release 1.1 (the compact levels, compact.mk) and
-# make signoff-1.0 release 1.0 (the frozen levels and the ECO'd ones), each
-# to GDS from the committed files. Each runs the whole sign-off of every
+# make signoff rebuilds release 1.2 (the low-power levels, lp/lp.mk), make
+# signoff-1.1 release 1.1 (the compact levels, compact.mk) and make
+# signoff-1.0 release 1.0 (the frozen levels and the ECO'd ones), each to
+# GDS from the committed files. Each runs the whole sign-off of every
 # level and the project's own checks, and fails if any of them fails. Each
 # top's whole run follows the engine that it holds. They take hours and run
 # outside CI.
@@ -273,7 +274,7 @@ ECO_SIGNOFF := csu_engine-eco-signoff csu_engine-eco-equiv csu_engine-eco-area c
   balaton_csu-eco-signoff-after-engine \
   balaton_csu-eco-unchanged xcheck-eco xcheck-netlist-eco scan-sim-eco flat-timing-eco clock-slew-eco
 
-.PHONY: signoff signoff-1.0 signoff-frozen signoff-eco balaton_csu-signoff-after-engine balaton_csu-eco-signoff-after-engine
+.PHONY: signoff signoff-1.1 signoff-1.0 signoff-frozen signoff-eco balaton_csu-signoff-after-engine balaton_csu-eco-signoff-after-engine
 define signoff_release
 @$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(2); status=$$?; \
   [ $$status -eq 0 ] && echo "make $(1): no level or check failed (each level's verdict ends its run's log)" \
@@ -282,7 +283,10 @@ define signoff_release
 endef
 
 signoff:
-	$(call signoff_release,signoff,signoff-compact)
+	$(call signoff_release,signoff,signoff-lp)
+
+signoff-1.1:
+	$(call signoff_release,signoff-1.1,signoff-compact)
 
 signoff-1.0:
 	$(call signoff_release,signoff-1.0,signoff-frozen signoff-eco)
@@ -467,3 +471,6 @@ include handoff.mk
 
 # RELEASE 1.1
 include compact.mk
+
+# RELEASE 1.2
+include lp/lp.mk

@@ -37,7 +37,7 @@ $(eval $(call top_layout,$(COMPACT_TOP),$(COMPACT_ENGINE),$(TOP_COMPACT_SETTINGS
 # sign-off configuration.
 .PHONY: balaton_csu_compact-bumps
 balaton_csu_compact-bumps: $(COMPACT_TOP)/pdn.odb
-	@FLOW_BUILD=$(COMPACT_TOP) FLOW_SETTINGS=$(TOP_COMPACT_SETTINGS) $(PNR_RUN) flow/balaton_csu/bumps.tcl 2>&1 | sed -n '/^# V/,$$p'
+	@FLOW_BUILD=$(COMPACT_TOP) FLOW_SETTINGS="$(TOP_COMPACT_SETTINGS)" $(PNR_RUN) flow/balaton_csu/bumps.tcl 2>&1 | sed -n '/^# V/,$$p'
 
 # EQUIVALENCE
 # The routed engine against the patched RTL, with its synthesis stages as

@@ -174,3 +174,14 @@ handoff-compact:
 
 handoff-compact-check:
 	$(MAKE) --no-print-directory handoff-check $(HANDOFF_COMPACT)
+
+# RELEASE 1.2
+# The low-power top with the low-power engines, in a folder of its own.
+.PHONY: handoff-lp handoff-lp-check
+HANDOFF_LP = HANDOFF=$(BUILD)/handoff_lp HANDOFF_TOP=$(BUILD)/lp/balaton_csu \
+  HANDOFF_TOP_ENGINE=$(BUILD)/lp/csu_engine HANDOFF_ENGINE=$(BUILD)/lp/csu_engine
+handoff-lp:
+	$(MAKE) --no-print-directory handoff $(HANDOFF_LP)
+
+handoff-lp-check:
+	$(MAKE) --no-print-directory handoff-check $(HANDOFF_LP)

@@ -154,3 +154,25 @@ specification allows.
 The numbers are set in ``flow/csu_engine/compact.tcl`` and
 ``flow/balaton_csu/compact.tcl``, which the levels' own flow scripts read
 over their defaults.
+
+Release 1.2: low-power derivative
+---------------------------------
+
+Release 1.2 keeps release 1.1's outline at both levels. The engine core stays
+2,212 sites by 424 rows and the die 121.608 x 116.64 um (14,184.4 um2); the
+SRAMs keep their places and orientations. Every engine pin keeps release
+1.1's name, direction, layer and rectangle. The floorplan places them from
+``flow/csu_engine/pins_1.1.csv``, which ``scripts/pin_table.py`` wrote from
+release 1.1's abstract (``make csu_engine_lp-pin-table`` writes it again
+from a release 1.1 build), and ``make csu_engine_lp-pins`` compares the
+low-power abstract with that table. A low-power engine is therefore a
+drop-in for a release 1.1 engine. The top keeps release 1.1's die
+(550.8 x 245.16 um), engine places, channels, fences, bumps and grid: its
+settings are the compact ones, with the low-power engine's views.
+
+The low-power engine has fewer cells than release 1.1's, because the
+inferred clock gates replace the hold multiplexers of the banks behind them:
+6,931.3 um2 with every flop counted as its scan twin (release 1.1: 7,259.0
+um2), 61.85% of the core outside the SRAMs (release 1.1: 64.77%). The
+utilization check of the low-power engine holds 62.0%. The top's own logic is
+release 1.1's.

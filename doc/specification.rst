@@ -836,3 +836,105 @@ Units touched
 
 The ECO note gives the added registers, the area against the limit of 2% of
 the engine's cell area, and the timing of the added paths.
+
+Low-power clocking (release 1.2)
+--------------------------------
+
+Release 1.2 gives the released function (the frozen design with Change after
+closure) the same outline, pins, clock and limits as release 1.1, and less
+power: at most 34.0 mW per engine and 280 mW for the block at TT on the
+workload run, as the sign-off command measures it. Only the clocking changes.
+Every port and every register of the RTL behaves as in release 1.1 on every
+cycle. The change is a patch (``lp/``) applied to the patched copy after the
+patches of Change after closure, so the frozen RTL and releases 1.0 and 1.1
+build as they are.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper (``csu_sram_256x64``, ``csu_sram_128x64``) holds a
+``csu_clock_gate`` (``u_clock_gate``) between ``clk`` and the macro's clock pin.
+Its enable is the wrapper's ``enable``, the chip enable of the same cycle,
+and its test enable is the wrapper's ``test_enable``, which the engine ties to
+``scan_en``. The macro therefore sees a rising edge only in a cycle in which
+it is accessed. The macro's own chip enable stays connected, so the access is
+the same as in release 1.1:
+
+- A read in cycle n opens the gate at the edge that ends cycle n; the read
+  data are valid in cycle n + 1, as before, and stay while the enable is low,
+  since the macro sees no edge until its next access.
+- A write behaves the same way; the macro has no other state.
+- The gate's latch takes the enable while ``clk`` is low, so the enable must
+  reach the gate before the rising edge at the gate, which comes earlier than
+  at the macro. The enables are the registered ``tmpl_read`` and the
+  configuration and map requests with their grants, shallow paths.
+
+Inferred gates on register banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Register banks that share an enable of at least 32 bits get a clock gate
+from synthesis (the kit's ICGx1, test enable on ``scan_en``), which replaces
+the bank's hold multiplexers. A gate for a smaller bank would leave too
+little load for a tree of its own, and an ICGx1 driving ten flops misses the
+clock slew limit (about 96 ps at SS). The gates written in the RTL stay, and
+inferred gates may stand behind them (the tracker's banks behind its gate).
+The equivalence check of each netlist against the low-power RTL takes the
+synthesis's hints for these gates.
+
+Clock tree
+~~~~~~~~~~
+
+Every gate is a node of the tree, and the tree is built for each gated net.
+Each SRAM's gate drives one clock buffer at the SRAM's pin edge (the buffer of
+release 1.1), and is fed one tree level above release 1.1's SRAM feed, so
+that gate and buffer together bring the SRAM's clock pin near the registers'
+mean insertion delay. The SRAM clock pin latencies against that mean are
+recorded at SS and FF. A gate whose net the tree builder leaves bare gets one
+buffer. Every tree pin holds 60 ps of slew at SS and TT, every gate's output
+included. The engine's pins stay at release 1.1's names, layers and
+rectangles, and a project check compares them with release 1.1's abstract.
+
+Reset
+~~~~~
+
+The library has no reset flop, so every reset is synchronous. An inferred
+gate's enable includes the synchronous reset of its bank (synthesis keeps the
+register's function, and the equivalence check proves it), so a bank behind
+a gate is cleared by reset as before. An SRAM gate needs no reset: its latch
+takes the enable of each cycle, and from an unknown start it holds a known
+value after the first low phase of the clock. The macro's content is unknown
+after reset as before, and the configured flag still keeps it from control
+until configuration has written it. The minimum reset of 8 cycles is
+unchanged: it already counts one cycle for a gate's latch, and the reset
+reaches an inferred gate's enable in the same cycle as it reaches the bank.
+
+Scan
+~~~~
+
+In scan shift every gate is open through its test enable, so every chain and
+every SRAM sees every clock edge. A reset follows scan shift, as before.
+
+Power budget
+~~~~~~~~~~~~
+
+The budget comes from release 1.1's release run (its power check at TT, read
+by ``scripts/power_breakdown.py`` into classes of cells). The engine drew
+42.85 mW: 11.95 mW in the SRAMs' Liberty models, 14.00 mW of SRAM estimates
+that the run adds at full rate (4 + 4 + 4 + 2 mW, which no design change
+moves), 8.85 mW in flops, 3.35 mW in the clock tree and 4.69 mW in other
+logic; leakage, 0.67 mW, is inside these. The SRAM models charge 1.345 pJ on
+each clock edge whatever the chip enable does, so each macro's clock costs
+2 x 1.345 pJ x 1.0604 GHz = 2.853 mW. The chip enables were high on 34.8%
+(both template copies), 33.4% (norm table) and 18.3% (map buffer) of the
+workload's cycles, so the SRAM gates save about
+2.853 x (0.652 + 0.652 + 0.666 + 0.817) = 7.95 mW. The banks that load
+rarely (``u_ingest``, 944 flops, and ``u_result``, 881, both ungated, and the
+tracker's held cluster and best hypotheses behind its gate, open 83%) save
+about 3 mW with their leaf buffers. The expected engine is then about
+42.85 - 7.95 - 3 = 31.9 mW, 2.1 mW under the goal, which the gates, their
+enables, the SRAM pin buffers and a changed tree share. The top's own cells
+drew 7.95 mW (flops 4.63, clock tree 2.26, other logic 1.07). An engine at
+exactly 34.0 mW gives a block of 8 x 34.0 + 7.95 = 279.95 mW, so the block
+goal binds unless the engines land below theirs or the top's own banks are
+gated too; at the expected engine the block is about 263 mW. Every power
+figure rests on the SRAM models and estimates and is an estimate.

@@ -40,6 +40,15 @@ foreach pin [all_registers -clock_pins] {
 if {[llength [all_registers -clock_pins]] == 0} { stop "no register clock pins" }
 if {$missing > 0} { stop "$missing register clock pins lie outside the traced tree" }
 
+# CLOCK GATE OUTPUTS
+# Every clock gate's output is a tree pin, and each is listed.
+set gate_outputs [get_pins -hierarchical */GCLK]
+set outside 0
+foreach pin $gate_outputs {
+  if {![dict exists $reached [get_full_name $pin]]} { incr outside }
+}
+if {$outside > 0} { stop "$outside clock gate outputs lie outside the traced tree" }
+
 # SLEWS
 # The worst pin of the top's own tree and of each engine's.
 set worst [dict create]
@@ -57,6 +66,15 @@ foreach pin $tree {
 set over [lsort -real -decreasing -index 0 $over]
 puts [format "clock slew in %s at %s over %d tree pins, limit %s" \
   $mode $corner [llength $tree] [expr {$limit eq "" ? "none" : "$limit ps"}]]
+set gate_slews [lsort -real -decreasing -index 0 [lmap pin $gate_outputs {
+  list [get_property $pin slew_max] [get_full_name $pin]
+}]]
+if {[llength $gate_slews] > 0} {
+  puts [format "slew: gates      worst %7.1f ps at %s, over %d gate outputs" {*}[lindex $gate_slews 0] [llength $gate_slews]]
+}
+set gate_list [open $::env(FLAT_REPORTS)/slew_gates_${mode}_$corner.txt w]
+foreach entry $gate_slews { puts $gate_list [format "%7.1f %s" {*}$entry] }
+close $gate_list
 foreach group [lsort [dict keys $worst]] {
   puts [format "slew: %-10s worst %7.1f ps at %s" $group {*}[dict get $worst $group]]
 }

@@ -65,8 +65,11 @@ set channel_cut_margin 1.2            ;# um past each channel edge
 
 # ANOTHER OUTLINE
 # A derivative layout (such as release 1.1's compact outline) builds in a
-# folder of its own, with a settings file that overrides the values above.
+# folder of its own, with settings files that override the values above,
+# each in turn.
 if {[info exists ::env(FLOW_BUILD)]} { set build_dir $::env(FLOW_BUILD) }
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach settings $::env(FLOW_SETTINGS) { source $settings }
+}
 
 source flow/common/setup.tcl

@@ -19,6 +19,19 @@ proc swap_scan_flops {} {
     incr swapped
   }
   puts "swap_scan_flops: $swapped flops take their scan twins"
+
+  # Synthesis ties the test enable of the clock gates that it infers low.
+  # They take scan_en too, so that their registers shift.
+  set opened 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test [$inst findITerm SE]
+    if {[$test getNet] eq $scan_enable} continue
+    $test disconnect
+    $test connect $scan_enable
+    incr opened
+  }
+  puts "swap_scan_flops: $opened clock gates take scan_en as test enable"
   return $swapped
 }
 
@@ -229,26 +242,40 @@ proc order_chains_by_clock {chains tolerance} {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
+    # The scan output follows the new last flop. Walking back from the port,
+    # the repeaters that serve the port alone move with it; the first net
+    # that other loads share stays, and must carry the old last flop's output
+    # in its own polarity.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tail [[[lindex $flops end] findITerm QN] getNet]
-    set moved 0
-    if {[$scan_out getNet] eq $tail} {
-      $scan_out disconnect
-      $scan_out connect $previous
-      set moved 1
-    }
-    foreach iterm [$tail getITerms] {
-      if {$moved || [$iterm isOutputSignal] || ![is_repeater [$iterm getInst]]} continue
-      foreach output [[$iterm getInst] getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        if {[lindex [chain_successor [$output getNet]] 0] eq "port"} {
-          $iterm disconnect
-          $iterm connect $previous
-          set moved 1
-        }
+    set moving $scan_out
+    set net [$scan_out getNet]
+    while {$net ne $tail} {
+      set driver ""
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
       }
+      if {$driver eq "" || ![is_repeater $driver] || $loads != 1} break
+      set moving [$driver findITerm A]
+      set net [$moving getNet]
     }
-    if {!$moved} { error "order_chains_by_clock: chain $chain, no path from its last flop to scan_out\[$chain\]" }
+    set flips 0
+    set back $net
+    while {$back ne $tail} {
+      set driver ""
+      foreach iterm [$back getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![is_repeater $driver]} {
+        error "order_chains_by_clock: chain $chain, no path from its last flop to scan_out\[$chain\]"
+      }
+      set flips [expr {$flips ^ [string match INV* [[$driver getMaster] getName]]}]
+      set back [[$driver findITerm A] getNet]
+    }
+    if {$flips} { error "order_chains_by_clock: chain $chain reaches scan_out\[$chain\] inverted" }
+    $moving disconnect
+    $moving connect $previous
     foreach net [lsort -unique $old_nets] { sweep_dead_driver $net }
     puts "order_chains_by_clock: chain $chain, [llength $order] flops on [dict size $arrival] leaves"
   }

@@ -14,8 +14,29 @@ set_wire_rc -clock -layer M5
 # ahead of the flops and costs hold buffers on every SRAM input. Their clock
 # pins leave clk for the build and join the register tree afterwards.
 set srams [lmap path {u_tmpl_a u_tmpl_b u_norm u_map} { find_macro $path }]
+
+# With sram_clock_gates, each SRAM's clock pin is driven by the clock gate of
+# its wrapper. The gate is found from the pin, and leaves clk for the build
+# too, so that the tree builder sees neither; the gated net stays.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+set sram_gates [dict create]
 foreach sram $srams {
-  [$sram findITerm clk] disconnect
+  set pin [$sram findITerm clk]
+  if {$sram_clock_gates} {
+    set gate [net_driver [$pin getNet]]
+    set wrapper [string range [$sram getName] 0 [string last . [$sram getName]]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || ![string match $wrapper* [$gate getName]]} {
+      error "sram clock: [$sram getName] is not driven by a clock gate of its wrapper"
+    }
+    dict set sram_gates [$sram getName] $gate
+    [$gate findITerm CLK] disconnect
+  }
+  $pin disconnect
 }
 
 # TREE
@@ -28,10 +49,37 @@ clock_tree_synthesis \
   -buf_list [list BUFx4f_ASAP7_75t_$lvt BUFx6f_ASAP7_75t_$lvt BUFx8_ASAP7_75t_$lvt BUFx12f_ASAP7_75t_$lvt] \
   -max_sink_slew 50
 
+# GATES WITH NO TREE
+# The tree builder may leave the net of a small bank bare, with the gate
+# driving its flops alone. Each such gate gets one buffer, so that the slew
+# at its flops holds.
+set bare_gates 0
+foreach inst [$db_block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sinks 0
+  set bare 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr sinks
+    if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} { set bare 0 }
+  }
+  if {!$bare || $sinks == 0} continue
+  incr bare_gates
+  insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_$lvt \
+    -buffer_name clkbuf_gate_$bare_gates -net_name clknet_gate_$bare_gates
+  puts "clock gate [$inst getName]: $sinks flops had no tree, now behind a buffer"
+}
+puts "clock gates: $bare_gates bare nets buffered"
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own beside its pin edge, fed from
 # the net that feeds the nearest ungated leaf. The pin then sees about the
-# flops' insertion delay, over a short wire, and never a gated clock.
+# flops' insertion delay, over a short wire. With sram_clock_gates, the
+# buffer is fed from the wrapper's gated net instead, and the gate from the
+# net one level above, so that gate and buffer take the places of a tree
+# buffer and the leaf.
 proc is_ungated_clock {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -78,6 +126,7 @@ foreach sram $srams {
   }
 
   set master [$leaf getMaster]
+  if {$sram_buffer_cell ne ""} { set master [[ord::get_db] findMaster $sram_buffer_cell$lvt] }
   set name clkbuf_sram_[string map {. _} [$sram getName]]
   set buffer [odb::dbInst_create $db_block $master $name]
   if {[$sram getOrient] eq "MY"} {
@@ -87,23 +136,53 @@ foreach sram $srams {
   }
   $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  set feed [[$leaf findITerm A] getNet]
+  if {$sram_clock_gates} {
+    set gate [dict get $sram_gates [$sram getName]]
+    set gated [[$gate findITerm GCLK] getNet]
+    $gated setSigType CLOCK
+    [$buffer findITerm A] connect $gated
+    set upper_driver [net_driver $feed]
+    if {$upper_driver ne "" && [[$upper_driver getMaster] findMTerm A] ne "NULL"} {
+      set feed [[$upper_driver findITerm A] getNet]
+    }
+    [$gate findITerm CLK] connect $feed
+    # The gate stands beside the buffer, on the side away from the pin.
+    set gate_master [$gate getMaster]
+    if {[$sram getOrient] eq "MY"} {
+      set gate_x [expr {$x + [$master getWidth]}]
+    } else {
+      set gate_x [expr {$x - [$gate_master getWidth]}]
+    }
+    $gate setLocation $gate_x [expr {$pin_y - [$gate_master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+  } else {
+    [$buffer findITerm A] connect $feed
+  }
   set net [odb::dbNet_create $db_block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  puts [format "sram clock: %s from %s, beside %s (%.1f um away)" \
-    [$sram getName] [[[$leaf findITerm A] getNet] getName] [$leaf getName] [um $best_distance]]
+  if {$sram_clock_gates} {
+    puts [format "sram clock: %s through gate %s from %s, beside %s (%.1f um away)" \
+      [$sram getName] [$gate getName] [$feed getName] [$leaf getName] [um $best_distance]]
+  } else {
+    puts [format "sram clock: %s from %s, beside %s (%.1f um away)" \
+      [$sram getName] [$feed getName] [$leaf getName] [um $best_distance]]
+  }
 }
 
-# The nets that feed the SRAM clock buffers run tens of microns from a
-# small tree buffer. With sram_feed_cell set, their drivers take that cell,
-# so that the SRAM buffers' inputs keep the slew limit at the slow corner.
+# The nets that feed the SRAM clock buffers (or their gates, with
+# sram_clock_gates) run tens of microns from a small tree buffer. With
+# sram_feed_cell set, their drivers take that cell, so that those inputs keep
+# the slew limit at the slow corner.
 if {$sram_feed_cell ne ""} {
   set feed_master [[ord::get_db] findMaster $sram_feed_cell$lvt]
   set resized {}
   foreach sram $srams {
-    foreach iterm [[[[$db_block findInst clkbuf_sram_[string map {. _} [$sram getName]]] findITerm A] getNet] getITerms] {
+    set fed [[$db_block findInst clkbuf_sram_[string map {. _} [$sram getName]]] findITerm A]
+    if {$sram_clock_gates} { set fed [[dict get $sram_gates [$sram getName]] findITerm CLK] }
+    foreach iterm [[$fed getNet] getITerms] {
       if {![$iterm isOutputSignal]} continue
       set driver [$iterm getInst]
       if {[lsearch $resized [$driver getName]] >= 0} continue

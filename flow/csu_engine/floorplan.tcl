@@ -105,12 +105,31 @@ set pin_gap 2.0
 set west_low [expr {$south + $sram_height + $pin_gap}]
 set east_low [expr {$south + $sram_height + $macro_gap + $norm_height + $pin_gap}]
 set high [expr {$north - $pin_gap}]
-set_io_pin_constraint -region left:$west_low-$high \
-  -pin_names [port_names {dist_* cfg_* rst_n scan_en scan_in*}]
-set_io_pin_constraint -region right:$east_low-$high \
-  -pin_names [port_names {res_* scan_out*}]
-place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5
+if {$pin_table eq ""} {
+  set_io_pin_constraint -region left:$west_low-$high \
+    -pin_names [port_names {dist_* cfg_* rst_n scan_en scan_in*}]
+  set_io_pin_constraint -region right:$east_low-$high \
+    -pin_names [port_names {res_* scan_out*}]
+  place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+  place_pins -hor_layers M4 -ver_layers M5
+} else {
+  # A derivative that keeps another release's pins takes each pin's layer
+  # and rectangle from the table of that release's abstract.
+  set placed 0
+  set channel [open $pin_table]
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
+    lassign [split $line ,] name direction layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+    incr placed
+  }
+  close $channel
+  set ports [llength [get_ports *]]
+  if {$placed != $ports} { error "pin table $pin_table places $placed pins of $ports ports" }
+  puts "pins: $placed placed from $pin_table"
+}
 
 # SCAN
 swap_scan_flops

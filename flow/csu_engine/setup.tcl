@@ -18,6 +18,9 @@ set pin_halo 3.0                  ;# hold buffer room at each SRAM pin edge
 set macro_gap 1.0                 ;# copy B to the norm table above it
 set sram_buffer_gap 1.0           ;# SRAM clock pin to its buffer
 set sram_feed_cell {}             ;# tree buffer that drives the SRAM buffers' nets
+set sram_buffer_cell {}           ;# SRAM clock buffer, else the nearest leaf's cell
+set sram_clock_gates 0            ;# each SRAM clocked through its wrapper's gate
+set pin_table {}                  ;# pins at fixed places, from a table
 
 # POWER GRID
 set strap_width 0.12              ;# M5, per rail
@@ -35,8 +38,11 @@ set clock_layers M4-M5
 
 # ANOTHER OUTLINE
 # A derivative layout (such as release 1.1's compact outline) builds in a
-# folder of its own, with a settings file that overrides the values above.
+# folder of its own, with settings files that override the values above,
+# each in turn.
 if {[info exists ::env(FLOW_BUILD)]} { set build_dir $::env(FLOW_BUILD) }
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach settings $::env(FLOW_SETTINGS) { source $settings }
+}
 
 source flow/common/setup.tcl

@@ -50,3 +50,20 @@ if {$view_corner eq $slow_corner} {
   puts $clock_file [format "insertion_max_ps %.2f" [tcl::mathfunc::max {*}$arrivals]]
   close $clock_file
 }
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin's arrival against the registers' mean, at this corner
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin is_register_clock]} { lappend arrivals [get_property $pin arrival_max_rise] }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set latency_file [open $build_dir/sram_latency_$view_corner.txt w]
+puts $latency_file [format "registers %d mean_ps %.2f" [llength $arrivals] $mean]
+foreach pin [get_pins -hierarchical */clk] {
+  set name [get_full_name $pin]
+  if {![string match *u_macro/clk $name]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  puts $latency_file [format "%-20s arrival_ps %.2f against_mean_ps %+.2f" $name $arrival [expr {$arrival - $mean}]]
+}
+close $latency_file
