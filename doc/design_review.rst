@@ -491,3 +491,156 @@ spans at the 129.6 um pitch, the trunk's equal arms, the west fence's fill
 after repair (about 74.5%), hold at FF in both modes at the clock stage
 (+14.8 and +15.0 ps on estimated wires), and the pin sides and chains of
 the compact databases.
+
+Release 1.2: low-power derivative
+---------------------------------
+
+The low-power plan (specification, section Low-power clocking) was reviewed
+before the first low-power layout was judged. The first four cases were
+worked on the plan's figures, the engine's clock script and release 1.1's
+sign-off reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A wrapper gate cannot drive an SRAM clock pin. Only ICGx1 is allowed,
+       and the macro pin is 25 fF: about 290 ps of slew at SS and 187 ps at
+       TT, and about 144 ps of delay at SS against 45 ps for release 1.1's
+       pin buffer. Every read path would lose about 100 ps at SS (engine
+       setup +41.9 ps), and a late SRAM clock raises the hold cost on the
+       SRAM inputs, as in release 1.0 (1,207 hold buffers against 902).
+     - serious
+     - Each gate drives one clock buffer (BUFx8) at the SRAM's pin edge and
+       is fed from the tree one level above release 1.1's SRAM feed, so
+       that gate and buffer take the places of a tree buffer and a leaf.
+       The views stage records each SRAM pin's latency against the
+       registers' mean at every corner.
+     - SRAM pin latencies in the engine's views stage; clock slew at every
+       tree pin at SS, TT and FF; the engine's whole run (setup at SS, hold
+       at FF)
+   * - P2
+     - The engine's clock script disconnects every SRAM clock pin before the
+       tree and hangs it on an ungated leaf afterwards. On the low-power
+       netlist it would leave each wrapper gate without a load and clock the
+       SRAMs on every cycle again.
+     - serious
+     - The script finds each SRAM's gate from the SRAM's clock pin, stops
+       with an error where it is not a gate of the SRAM's own wrapper, and
+       buffers the gated net. ``scripts/check_clock_gates.tcl`` fails a
+       layout where an SRAM clock pin is not driven through its own
+       wrapper's gate.
+     - The check, seen to fail on release 1.1's routed engine (four SRAMs
+       on the ``clk`` port) and passing on the low-power engine; equivalence
+       of the routed engine with the low-power RTL
+   * - P3
+     - An inferred gate on a small bank misses the slew limit: ten flops and
+       about 8 fF give about 96 ps at SS and 62 ps at TT, and the tree
+       builder may leave a net of ten sinks or fewer without a tree.
+     - serious
+     - Inference takes banks of 32 bits and more (a bank that synthesis
+       splits keeps at least 19 flops behind a gate). A gate whose net the
+       tree builder leaves bare gets a BUFx4f (none was needed). The slew
+       check lists every gate output, and fails where one lies outside the
+       traced tree.
+     - Clock slew at every tree pin at SS, TT and FF (``make
+       clock-slew-lp``); the clock stage's log
+   * - P4
+     - The budget's arithmetic. The SRAM saving is 2.853 mW per macro clock
+       times the share of cycles with the enable low (about 7.95 mW per
+       engine), the expected engine is about 31.9 mW, and an engine at
+       exactly 34.0 mW leaves the block 0.05 mW (8 x 34.0 + 7.95 =
+       279.95 mW).
+     - minor
+     - The figures are corrected in the specification's power budget, and
+       the coupling of the two goals is stated there.
+     - Both whole runs' power goals; the power by class before and after in
+       the run record
+
+A second set of cases was worked through the plan by a review that had no
+part in it, reading the requirements, the specification's clocking, reset
+and scan sections and the plan, the patch, the clock script and the first
+low-power layout. It ran a bench of the gated wrapper against an ungated
+macro (Icarus and Verilator, directed cases and 20,000 random cycles), the
+four-state bench on the low-power RTL and synthesized netlist, a scan-shift
+probe of the first routed netlist, and static timing of that layout with
+its own extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P5
+     - Synthesis ties the test enable of every gate that it infers low. In
+       scan shift the flops behind the 120 inferred gates of the first
+       layout saw a clock edge only when their functional enable was high
+       (a four-state shift run: two gates passed no edge in 400 cycles), so
+       every chain through them shifted wrong. The equivalence check holds
+       ``scan_en`` at 0 and cannot see it.
+     - serious
+     - The scan swap after the floorplan puts the test enable of every gate
+       on ``scan_en``. The clock gate check fails any gate whose test
+       enable is not driven from ``scan_en``.
+     - The clock gate check, seen to fail on the first low-power layout
+       (120 gates); scan shift through every chain of the low-power layouts
+       (``make scan-sim-lp``)
+   * - P6
+     - Each SRAM clock buffer took the cell of the nearest leaf. Beside
+       ``u_tmpl_b`` that was a BUFx4f, which gave 81.6 ps of slew at SS at
+       its output and 61.3 ps at the SRAM pin.
+     - serious
+     - Every SRAM clock buffer is a BUFx8, as in release 1.1
+       (``sram_buffer_cell``).
+     - Clock slew at every tree pin at SS, TT and FF
+   * - P7
+     - Synthesis put 28 gates on the 896 threshold bits of
+       ``csu_engine_regs``, which kept their multiplexers. They sit behind
+       the registers' own gate, open on 0.5% of the cycles, so they save
+       nothing.
+     - minor
+     - The thresholds get no inferred gate (``LP_GATE_EXCEPT``): synthesis
+       makes 92 gates for 2,625 bits, none with a kept multiplexer.
+     - The synthesis log; equivalence of the routed engine
+   * - P8
+     - The budget's 3 mW from inferred gates is a ceiling, not an estimate:
+       the banks that synthesis gates drew 2.69 mW of flop power and
+       1.02 mW of leaf buffers in release 1.1, only 308 of ``u_result``'s
+       881 flops are gated, and the gates and the larger tree (643 buffers
+       against 431) are not priced. The review's estimate was 32.4 to
+       32.9 mW per engine.
+     - minor
+     - The saving is taken from the measured power by class, not from the
+       plan.
+     - The power check of the routed engine; the power by class in the run
+       record
+   * - P9
+     - The plan judges each change at placement with the power check. The
+       check cannot judge a placed layout: on the placed low-power engine it
+       stopped after 1,062 s on "extraction found no routed net", as the IR
+       read did in C7.
+     - minor
+     - Power is judged on the routed engine, which routes in under ten
+       minutes; paths, slew and pictures are read at placement and after
+       the tree.
+     - The power check of the first routed low-power engine (31.77 mW)
+
+The cases worked that passed: an access in the first cycle after the gate
+opens, back-to-back accesses, read data held through idle cycles, reset
+entry and exit with unknown latches (four-state runs on the RTL and the
+synthesized netlist), the end of scan shift (no glitch: the latch is closed
+while ``clk`` is high), the gates' enables at SS (worst 183 ps of slack on
+an inferred gate and 254 ps on the map's gate, whose enable is about 11
+cells deep) and SRAM input hold at FF (worst +21 ps, SRAM pins 0 to 18 ps
+after the registers' mean), all on the first routed layout with its own
+extraction, so estimates.

@@ -865,19 +865,26 @@ the same as in release 1.1:
   since the macro sees no edge until its next access.
 - A write behaves the same way; the macro has no other state.
 - The gate's latch takes the enable while ``clk`` is low, so the enable must
-  reach the gate before the rising edge at the gate, which comes earlier than
-  at the macro. The enables are the registered ``tmpl_read`` and the
-  configuration and map requests with their grants, shallow paths.
+  reach the gate before the rising edge at the gate, which comes about one
+  buffer earlier than at the macro. The template and norm enables come from
+  the registered ``tmpl_read`` and the configuration writes. The map's enable
+  is the deepest, about 11 cells from the result unit's word index through
+  the grant logic.
 
 Inferred gates on register banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Register banks that share an enable of at least 32 bits get a clock gate
-from synthesis (the kit's ICGx1, test enable on ``scan_en``), which replaces
-the bank's hold multiplexers. A gate for a smaller bank would leave too
+from synthesis (the kit's ICGx1), which replaces the bank's hold
+multiplexers. Synthesis ties the test enables of these gates low, and the
+scan swap after the floorplan puts them on ``scan_en``. The thresholds in
+``csu_engine_regs`` get no inferred gate: they sit behind the registers' own
+gate, which opens on configuration writes alone, so a second gate would
+save nothing. A gate for a smaller bank would leave too
 little load for a tree of its own, and an ICGx1 driving ten flops misses the
 clock slew limit (about 96 ps at SS). The gates written in the RTL stay, and
-inferred gates may stand behind them (the tracker's banks behind its gate).
+inferred gates may stand behind them (the tracker's and the projection
+unit's banks behind their gates).
 The equivalence check of each netlist against the low-power RTL takes the
 synthesis's hints for these gates.
 
@@ -901,8 +908,9 @@ The library has no reset flop, so every reset is synchronous. An inferred
 gate's enable includes the synchronous reset of its bank (synthesis keeps the
 register's function, and the equivalence check proves it), so a bank behind
 a gate is cleared by reset as before. An SRAM gate needs no reset: its latch
-takes the enable of each cycle, and from an unknown start it holds a known
-value after the first low phase of the clock. The macro's content is unknown
+takes the enable of each cycle, so it holds a known value after the first
+low phase of the clock in which the enable's sources are known, well inside
+the minimum reset. The macro's content is unknown
 after reset as before, and the configured flag still keeps it from control
 until configuration has written it. The minimum reset of 8 cycles is
 unchanged: it already counts one cycle for a gate's latch, and the reset

@@ -97,7 +97,8 @@ balaton_csu_lp-checks: $(LP_TOP)/final.odb
 	$(call run_checks,$(LP_TOP),utilization channels keepouts vt_mix layers macros chains,final)
 
 csu_engine_lp-pins: $(LP_ENGINE)/views/csu_engine.lef
-	python3 scripts/pin_table.py --lef $< --macro csu_engine --check flow/csu_engine/pins_1.1.csv
+	@python3 scripts/pin_table.py --lef $< --macro csu_engine --check flow/csu_engine/pins_1.1.csv \
+	  > $(LP_ENGINE)/check_pins.log 2>&1; status=$$?; grep -h "^FAIL\|^PINS" $(LP_ENGINE)/check_pins.log; exit $$status
 
 # The table of release 1.1's engine pins, written again from a build of
 # release 1.1 (make signoff-1.1 or csu_engine_compact-views).
@@ -176,13 +177,13 @@ clock-slew-lp: $(LP_ENGINE_NETLIST) $(LP_TOP_NETLIST) $(LP_ENGINE_SPEF) $(LP_TOP
 	$(call flat_runs,scripts/clock_slew.tcl,SS TT FF,slew)
 
 # PROOFS
-# The frozen proofs on the low-power RTL, in a copy of the patched tree
-# whose RTL is the low-power copy's.
+# The patched tree's proofs on the low-power RTL, in a folder that holds
+# them, the bench's models and the low-power copy's RTL.
 .PHONY: proofs-lp
 proofs-lp: $(LP)/tree.done
 	rm -rf $(LP)/proofs_tree
 	mkdir -p $(LP)/proofs_tree
-	cp -a $(ECO_TREE)/proofs $(LP_TREE)/rtl $(LP)/proofs_tree/
+	cp -a $(ECO_TREE)/proofs $(ECO_TREE)/tb $(LP_TREE)/rtl $(LP)/proofs_tree/
 	$(call run_proofs,$(LP)/proofs_tree)
 
 # SIGN-OFF

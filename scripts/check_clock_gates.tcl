@@ -90,4 +90,5 @@ foreach sram $srams {
   puts [format "sram %-18s clock through %s (%s)" $name $gate_name $master]
 }
 
-finish "clock_gates $gates gates, [llength $srams] SRAMs"
+puts "clock gates: $gates gates, [llength $srams] SRAMs checked"
+finish clock_gates

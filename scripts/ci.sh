@@ -7,6 +7,7 @@ steps=(
   ci-model
   ci-function-top
   ci-function-engine
+  ci-function-engine-lp
   ci-flow
   ci-equiv
   ci-early-engine

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the README's table of release 1.1 beside release 1.0.
+"""Writes the README's table of one release beside an earlier one.
 
 Each column is read from the build folder of one make signoff: the whole
 runs' report.json files and the logs of the project checks. A figure that a
@@ -13,11 +13,10 @@ import re
 
 
 class Build:
-    def __init__(self, root, engine, top, checks, engine_dir, top_dir, floorplan_dir):
+    def __init__(self, root, engine, top, checks, engine_dir, top_dir, floorplan_dir, rtl_checks):
         self.root = root
         self.floorplan_dir = floorplan_dir
-        # Both releases run the patched RTL's four-state check in the ECO's folder.
-        self.rtl_checks = 'checks_eco'
+        self.rtl_checks = rtl_checks
         self.engine = self.report(engine)
         self.top = self.report(top)
         self.checks = checks
@@ -162,6 +161,14 @@ def rows(old, new):
         return check_log(build, build.top_dir, 'channels', r'channel \w+ ([\d.]+) um',
                          lambda values: 'widest {:.3f} um'.format(max(map(float, values))) if values else 'not found')
 
+    def pins(build):
+        return check_log(build, build.engine_dir, 'pins', r'PINS \w+: (\d+) pins of the abstract.*?(\d+) differences',
+                         lambda values: '{} pins, {} differences'.format(*values[-1]) if values else 'not found')
+
+    def gates(build):
+        return check_log(build, build.engine_dir, 'clock_gates', r'clock gates: (\d+) gates, (\d+) SRAMs',
+                         lambda values: '{} gates, {} SRAMs'.format(*values[-1]) if values else 'not found')
+
     table = [
         ('Verdict, engine', 'SIGNOFF PASS', both(lambda build: verdict(build.engine)), 'engine'),
         ('Engine setup slack, SS (func)', '>= 0', level('engine', 'setup_slack_func_SS_ns', '{:+.1f} ps', 1000), 'engine'),
@@ -173,7 +180,10 @@ def rows(old, new):
         ('Engine clock slew at registers, TT', '<= 60 ps', level('engine', 'clock_slew_ps', '{:.1f} ps'), 'engine'),
         ('Engine clock skew, SS', 'reported', level('engine', 'clock_skew_ns', '{:.1f} ps', 1000), 'engine'),
         ('Engine insertion delay from the clk pin, SS', 'reported', level('engine', 'clock_latency_ns', '{:.1f} ps', 1000), 'engine'),
-        ('Engine power, TT (estimate)', 'reported', level('engine', 'power_mw', '{:.2f} mW'), 'engine'),
+        ('Engine power, TT (estimate)', 'release 1.2: <= 34.0 mW', level('engine', 'power_mw', '{:.2f} mW'), 'engine'),
+        ('Engine pins against release 1.1', 'release 1.2: equal', both(pins), 'checks'),
+        ('SRAMs clocked through their own gates, gate test enables on scan_en', 'release 1.2: every one',
+         both(gates), 'checks'),
         ('Engine SLVT share', '<= 32% of cells', slvt('engine_dir'), 'checks'),
         ('Engine mutants caught, all and control', '>= 85% and >= 70%', mutants('engine', '{:.1f}%'), 'engine'),
         ('Verdict, top', 'SIGNOFF PASS', both(lambda build: verdict(build.top)), 'top'),
@@ -186,7 +196,7 @@ def rows(old, new):
         ('Plain channels (vertical and row), widest', '<= 10 um', both(channels), 'checks'),
         ('Top SLVT share', '<= 32% of cells', slvt('top_dir'), 'checks'),
         ('Top clock slew at registers, TT', '<= 60 ps', level('top', 'clock_slew_ps', '{:.1f} ps'), 'top'),
-        ('Top power, TT (estimate)', 'reported', level('top', 'power_mw', '{:.1f} mW'), 'top'),
+        ('Top power, TT (estimate)', 'release 1.2: <= 280 mW', level('top', 'power_mw', '{:.1f} mW'), 'top'),
         ('Top mutants caught, all and control', '>= 85% and >= 70%', mutants('top', '{:.0f}%'), 'top'),
         ('Flat timing, both levels, both modes', '>= 0', both(flat), 'checks'),
         ('Clock slew at every tree pin, TT (flat)', '<= 60 ps', both(slew, 'TT'), 'checks'),
@@ -197,19 +207,36 @@ def rows(old, new):
     return table
 
 
+# The levels and folders of each release's make signoff: the engine's and the
+# top's whole runs, the folder of the layout checks, the engine's and the
+# top's build folders, the folder whose floorplan check stands for the
+# engine (release 1.0's ECO keeps the frozen engine's floorplan), and the
+# folder of the RTL's four-state run (releases 1.0 and 1.1 run the patched
+# RTL's in the ECO's folder).
+RELEASES = {
+    '1.0': ('csu_engine_eco', 'balaton_csu_eco', 'checks_eco', 'eco/csu_engine', 'balaton_csu', 'csu_engine',
+            'checks_eco'),
+    '1.1': ('csu_engine_compact', 'balaton_csu_compact', 'checks_compact', 'compact/csu_engine',
+            'compact/balaton_csu', 'compact/csu_engine', 'checks_eco'),
+    '1.2': ('csu_engine_lp', 'balaton_csu_lp', 'checks_lp', 'lp/csu_engine', 'lp/balaton_csu', 'lp/csu_engine',
+            'checks_lp'),
+}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument('--old', required=True, help='build folder of the release 1.0 run')
-    parser.add_argument('--new', required=True, help='build folder of the release 1.1 run')
-    parser.add_argument('--old-label', default='Release 1.0')
-    parser.add_argument('--new-label', default='Release 1.1')
+    parser.add_argument('--old', required=True, help="build folder of the earlier release's run")
+    parser.add_argument('--new', required=True, help="build folder of the later release's run")
+    parser.add_argument('--old-release', default='1.0', choices=sorted(RELEASES))
+    parser.add_argument('--new-release', default='1.1', choices=sorted(RELEASES))
+    parser.add_argument('--old-label', default=None)
+    parser.add_argument('--new-label', default=None)
     args = parser.parse_args()
 
-    # Release 1.0's ECO keeps the frozen engine's floorplan, whose check stands.
-    old = Build(args.old, 'csu_engine_eco', 'balaton_csu_eco', 'checks_eco', 'eco/csu_engine', 'balaton_csu',
-                'csu_engine')
-    new = Build(args.new, 'csu_engine_compact', 'balaton_csu_compact', 'checks_compact',
-                'compact/csu_engine', 'compact/balaton_csu', 'compact/csu_engine')
+    old = Build(args.old, *RELEASES[args.old_release])
+    new = Build(args.new, *RELEASES[args.new_release])
+    args.old_label = args.old_label or 'Release ' + args.old_release
+    args.new_label = args.new_label or 'Release ' + args.new_release
     print('.. list-table::\n   :header-rows: 1\n')
     print('   * - Target\n     - Limit\n     - {}\n     - {}\n     - Run'.format(args.old_label, args.new_label))
     for name, limit, (before, after), run in rows(old, new):
