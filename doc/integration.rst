@@ -8,7 +8,9 @@ views are handed over too, so that the block can be timed flat. Release 1.0
 is 586.656 x 257.58 um with engines of 128.952 x 122.58 um. Release 1.1 has
 the same function, ports, clock and budgets on a compact outline of
 550.8 x 245.16 um with engines of 121.608 x 116.64 um (section Release 1.1
-below). The sections after it give release 1.0's figures. The ports, packet and record formats and
+below). Release 1.2 keeps release 1.1's outline, pins and budgets and draws
+less power (section Release 1.2). The sections after these give release
+1.0's figures. The ports, packet and record formats and
 the ordering rules are in the interface note (Balaton-CSU interface), and
 are not repeated here.
 
@@ -148,6 +150,70 @@ top trunk's buffer ``clk_trunk_west_buf``, against 60 ps at SS and TT.
 These figures of release 1.1 come from ``make signoff`` on a clean checkout
 of commit ddca84d, which is release 1.1 (the note Balaton-CSU release 1.1),
 and its ``make handoff-compact``.
+
+Release 1.2
+-----------
+
+``make handoff-lp`` builds the same set of views of release 1.2 into
+``build/handoff_lp/``. Release 1.2 is a drop-in for release 1.1: the block and
+engine outlines, every port's edge, layer and place, the SDC and the port
+budgets are release 1.1's. The engine's pins are placed from a table of
+release 1.1's engine abstract, and ``make csu_engine_lp-pins`` compares the
+low-power abstract with it: @PINS@. The top's netlist is release 1.1's byte
+for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Engine power at TT on the workload (estimate)
+     - 42.85 mW
+     - @EPOWER@
+   * - Block power at TT on the workload (estimate)
+     - 350.75 mW
+     - @TPOWER@
+   * - Engine static IR drop, VDD and VSS
+     - 0.34% and 0.34%
+     - @EIR@
+   * - Top static IR drop, bumps to engine pins, VDD and VSS
+     - 0.96% and 1.44%
+     - @TIR@
+   * - Engines' mean register insertion from the clk pin, SS
+     - 221.12 ps
+     - 253.07 ps
+   * - Engine clock pins reached in the routed top, SS
+     - 282.7 to 286.5 ps
+     - 289.7 to 293.1 ps
+
+Inside each engine, the SRAMs are clocked through their own clock gates, and
+92 inferred gates stop the banks that load rarely; every gate opens in scan
+shift (``scan_en``), so scan and reset behave as in release 1.1. The engine's
+clock tree is deeper: its registers' mean insertion rose by 32 ps at SS, and
+the top's registers are balanced to the new mean. Flat timing of the
+low-power layouts (``make flat-timing-lp``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top registers, least, mean and most (ps)
+     - Engine registers, least to most (ps)
+     - Engine means (ps)
+   * - SS
+     - 544.2, 552.9, 558.5
+     - 538.7 to 569.3
+     - 547.2 to 550.8
+   * - FF
+     - 330.8, 336.9, 340.4
+     - 329.9 to 352.2
+     - 336.4 to 340.0
+
+Flat setup at SS is +16.6 ps and flat hold at FF +11.6 ps, in both modes.
+The worst clock slew at a tree pin is 56.5 ps at SS, 45.0 ps at TT and
+40.3 ps at FF, at the clock input of ``u_tmpl_a``'s SRAM gate in each
+engine, against 60 ps at SS and TT. @RUN@
 
 
 Pins

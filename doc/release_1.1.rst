@@ -8,18 +8,32 @@ patched copy and laid out from scratch at both levels. The block is
 550.8 x 245.16 um (135,034.1 um2, 89.4% of release 1.0's 151,110.9 um2) with
 engines of 121.608 x 116.64 um (14,184.4 um2, 89.7% of 15,806.9 um2). The
 function, ports, clock, modes, port budgets and limits are release 1.0's.
-Release 1.0 stays buildable from the same commit (``make signoff-1.0``).
+Release 1.0 stays buildable from the same commit (``make signoff-1.0``),
+and release 1.1 from later commits with ``make signoff-1.1``.
 
 Every figure below comes from one ``make signoff`` on a clean checkout of
 commit ddca84d, with the locked files beside it and an empty build folder.
 It rebuilt both compact levels to GDS from the committed files, ran the
 whole run of each level under the release bars and every project check, and
 ended with status 0 after 89 min 31 s. Its layouts, views and GDS are byte
-for byte those of the record runs (``runs/compact_signoff.rst``). Later
-commits change documents (this note, the README, the run records, the
-integration notes, release 1.0's note and run record, and the arguments for
-the surviving mutants of the tops) and the README's table script; the
-design, the constraints and the flow are those of the release commit.
+for byte those of the record runs (``runs/compact_signoff.rst``).
+
+Later commits change more than documents. Commit 09dcbe6 wrote the stage
+rules of the Makefile and ``compact.mk`` as shared templates, changed the
+channel and keep-out checks (their engine neighbours come from one
+procedure) and the README's table script; ``make -n`` printed the same
+commands before and after, and both checks printed the same lines. The last
+commit whose tree was rebuilt and signed off as a whole is eadff8a: ``make
+signoff`` on a clean checkout, with the locked files beside it and an empty
+build folder, ended with status 0 after 57 min, SIGNOFF PASS under the
+release bars at both compact levels, every project check passing and the
+figures of this note. Release 1.2's commits then changed shared flow scripts
+(settings files as a list, the scan swap, the chain reorder, the SRAM clock
+step and the views stage) and the Makefile (``make signoff`` now builds
+release 1.2, ``make signoff-1.1`` this release). Release 1.1's layouts
+rebuilt from commit a9672ee in a scratch folder (synthesis to GDS and views
+of both levels) are byte for byte those of the release build
+(``runs/lp_power.rst``).
 
 What 1.1 contains
 -----------------

@@ -212,7 +212,8 @@ signoff-lp: $(LP_SIGNOFF)
 .PHONY: csu_engine_lp-picture balaton_csu_lp-picture
 csu_engine_lp-picture: $(LP_ENGINE)/place.odb $(LP_ENGINE)/final.odb
 	PICTURE_DEF=$(LP_ENGINE)/place.def PICTURE_PNG=$(LP_ENGINE)/place.png $(PICTURE) > $(LP_ENGINE)/picture.log 2>&1
-	PICTURE_DEF=$(LP_ENGINE)/final.def PICTURE_PNG=$(LP_ENGINE)/final.png $(PICTURE) >> $(LP_ENGINE)/picture.log 2>&1
+	PICTURE_RESOLUTION=0.32 PICTURE_DEF=$(LP_ENGINE)/final.def PICTURE_PNG=$(LP_ENGINE)/final.png $(PICTURE) \
+	  >> $(LP_ENGINE)/picture.log 2>&1
 
 balaton_csu_lp-picture: $(LP_TOP)/final.odb
 	PICTURE_RESOLUTION=0.8 PICTURE_LEFS=$(LP_ENGINE)/views/csu_engine.lef PICTURE_DEF=$(LP_TOP)/final.def \
