@@ -101,3 +101,19 @@ csu_engine_eco,setup_slack_ns,0.035172
 csu_engine_eco,synth_cells,46539
 csu_engine_eco,timed_endpoints,39868
 csu_engine_eco,wire_length_um,269982
+csu_engine_lp,bench_cluster_interval,13.79
+csu_engine_lp,bench_engine_cycles,157
+csu_engine_lp,bench_lanes,4
+csu_engine_lp,cell_area_um2,7329.48
+csu_engine_lp,core_area_um2,13674.4
+csu_engine_lp,die_area_um2,14184.4
+csu_engine_lp,engine_cycles_lane_product,628
+csu_engine_lp,excepted_endpoints,0
+csu_engine_lp,exceptions,1
+csu_engine_lp,hold_slack_ns,0.012563
+csu_engine_lp,period_ns,0.943
+csu_engine_lp,power_mw,31.6949
+csu_engine_lp,setup_slack_ns,0.026855
+csu_engine_lp,synth_cells,42818
+csu_engine_lp,timed_endpoints,40154
+csu_engine_lp,wire_length_um,248071

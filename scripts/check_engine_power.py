@@ -33,6 +33,6 @@ if given is None:
 
 difference = given - measured
 status = "PASS" if abs(difference) <= 0.005 else "FAIL"
-print(f"ENGINE POWER {args.macro}: {given:.2f} mW in {args.top_config}, {measured:.4f} mW measured by "
+print(f"ENGINE POWER {args.macro}: {given} mW in {args.top_config}, {measured:.4f} mW measured by "
       f"{args.engine_run} ({verdict}), difference {difference:+.4f} mW {status}")
 sys.exit(0 if status == "PASS" else 1)

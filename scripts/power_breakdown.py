@@ -225,6 +225,15 @@ for gate, count, share in gates:
 for unit in sorted(by_unit):
     gate_count, flop_count, weighted = by_unit[unit]
     print(f"  {unit:<44}{gate_count:4d} gates {flop_count:6d} flops, open {100.0 * weighted / flop_count:5.1f}%")
+# Gates that clock no flop (the SRAM gates), with their open share
+for name, (cell, pins) in sorted(instances.items()):
+    if not is_gate(cell) or name in gated_flops:
+        continue
+    rate = activity.get(f"{name}.GCLK")
+    if rate is None:
+        fail(f"the activity has no figure for the output of gate {name}")
+    print(f"  {name:<44}no flops, open {100.0 * rate / clock_rate:5.1f}%")
+    result.setdefault("gates_without_flops", {})[name] = round(rate / clock_rate, 4)
 if args.json:
     result["gates"] = [{"gate": gate, "flops": count, "open_share": round(share, 4)} for gate, count, share in gates]
     with open(args.json, "w") as out:
