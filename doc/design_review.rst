@@ -621,9 +621,11 @@ its own extraction.
        32.9 mW per engine.
      - minor
      - The saving is taken from the measured power by class, not from the
-       plan.
-     - The power check of the routed engine; the power by class in the run
-       record
+       plan. The engine's whole run measured 31.69 mW: the SRAM models fell
+       by 7.94 mW, flops and clock tree by 3.34 mW, and gates and other
+       logic rose by 0.13 mW.
+     - The power check of the engine's whole run; the power by class in the
+       run record
    * - P9
      - The plan judges each change at placement with the power check. The
        check cannot judge a placed layout: on the placed low-power engine it

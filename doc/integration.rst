@@ -159,7 +159,7 @@ Release 1.2
 engine outlines, every port's edge, layer and place, the SDC and the port
 budgets are release 1.1's. The engine's pins are placed from a table of
 release 1.1's engine abstract, and ``make csu_engine_lp-pins`` compares the
-low-power abstract with it: @PINS@. The top's netlist is release 1.1's byte
+low-power abstract with it: 153 pins, no difference. The top's netlist is release 1.1's byte
 for byte.
 
 .. list-table::
@@ -170,16 +170,16 @@ for byte.
      - Release 1.2
    * - Engine power at TT on the workload (estimate)
      - 42.85 mW
-     - @EPOWER@
+     - 31.69 mW
    * - Block power at TT on the workload (estimate)
      - 350.75 mW
-     - @TPOWER@
+     - 261.49 mW
    * - Engine static IR drop, VDD and VSS
      - 0.34% and 0.34%
-     - @EIR@
+     - 0.22% and 0.21%
    * - Top static IR drop, bumps to engine pins, VDD and VSS
      - 0.96% and 1.44%
-     - @TIR@
+     - 0.71% and 1.07%
    * - Engines' mean register insertion from the clk pin, SS
      - 221.12 ps
      - 253.07 ps
@@ -213,7 +213,8 @@ low-power layouts (``make flat-timing-lp``) gives:
 Flat setup at SS is +16.6 ps and flat hold at FF +11.6 ps, in both modes.
 The worst clock slew at a tree pin is 56.5 ps at SS, 45.0 ps at TT and
 40.3 ps at FF, at the clock input of ``u_tmpl_a``'s SRAM gate in each
-engine, against 60 ps at SS and TT. @RUN@
+engine, against 60 ps at SS and TT. These figures of release 1.2 come from the whole runs that wrote its record
+and from the layout checks of the same build (``runs/lp_power.rst``).
 
 
 Pins

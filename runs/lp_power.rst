@@ -137,10 +137,11 @@ wires (``build/lp/csu_engine``):
 
 The worst setup path (tracker correlator to solver) launches at 262.4 ps and
 is captured at 218.8 ps at SS with the derates: the gated tree is deeper,
-so the 5% derate and the skew between gated and free branches cost about
-25 ps against release 1.1. Setup stays positive, so no Vt was recovered
-(leakage is 0.68 mW of the engine) and the tree's buffers on gated nets were
-not resized.
+so the 5% derate on it and the skew between gated and free branches cost
+about 14 ps in the flow's figure against release 1.1 (15 ps at sign-off,
++26.9 against +41.9 ps). Setup stays positive and both goals are met, so no
+Vt was recovered (leakage is 0.68 mW of the engine, and SLVT to LVT would
+take setup margin) and the tree's buffers on gated nets were not resized.
 
 SRAM clock pins against the registers' mean, from the views stage
 (``sram_latency_CORNER.txt``):
@@ -188,6 +189,87 @@ release 1.1's table; the routed netlist is equivalent to the low-power RTL
 1.1's abstract with ``cfg_addr[2]`` moved one track ("pin cfg_addr[2]: INPUT
 M4 0.000 76.416 0.084 76.440, table INPUT M4 0.000 76.320 0.084 76.344").
 
+Engine record run
+-----------------
+
+``make csu_engine_lp-signoff SIGNOFF_BARS=--record`` on the engine of commit
+a9672ee (the record is in commit dc53880), a plain whole run:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 2536 s
+   PASS  ir           2 of 2 items passed, 2746 s
+   PASS  drc          3 of 3 items passed, 2891 s
+   PASS  mutants      2 of 2 items passed, 3157 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... die_area_um2=14184 ... cell_area_um2=7329.5 ... power_mw=31.695 period_ns=0.943 setup_slack_ns=0.026855 hold_slack_ns=0.012563 ...
+   SIGNOFF PASS csu_engine_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its goals read ``power_mw 31.695 (at most 34)`` and ``die_area_um2 14184
+(at most 14226)``. Power by class, beside release 1.1's release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (mW at TT, estimates)
+     - Release 1.1 engine
+     - Release 1.2 engine
+   * - SRAM models
+     - 11.95
+     - 4.01
+   * - SRAM estimates (full rate)
+     - 14.00
+     - 14.00
+   * - Flops
+     - 8.85
+     - 6.28
+   * - Clock tree
+     - 3.35
+     - 2.58
+   * - Clock gates
+     - 0.00 (3 gates)
+     - 0.04 (99 gates)
+   * - Other logic
+     - 4.69
+     - 4.78
+   * - Total
+     - 42.85
+     - 31.69
+   * - Leakage, inside the classes above
+     - 0.67
+     - 0.68
+
+Flops behind a gate rose from 5,919 to 7,139 of 7,827 (91.2%). Open shares
+from the workload's activity (a gate's output transitions over the clock's):
+
+.. code-block:: text
+
+   u_ingest, inferred                            32 gates    912 flops, open   0.0%
+   u_projection, inferred                        18 gates    534 flops, open   1.8%
+   u_projection, u_projection_gate.u_icg          1 gates    295 flops, open  29.6%
+   u_regs, u_regs_gate.u_icg                      1 gates    914 flops, open   0.5%
+   u_result, inferred                            12 gates    308 flops, open   2.6%
+   u_tracker, inferred                           30 gates    871 flops, open   2.4%
+   u_tracker, u_tracker.u_gate.u_icg              1 gates   3305 flops, open  83.2%
+   u_map.u_clock_gate.u_icg                    no flops, open  18.3%
+   u_norm.u_clock_gate.u_icg                   no flops, open  33.4%
+   u_tmpl_a.u_clock_gate.u_icg                 no flops, open  34.8%
+   u_tmpl_b.u_clock_gate.u_icg                 no flops, open  34.8%
+
+The SRAM gates open exactly as often as release 1.1's chip enables were
+high, and the SRAM models fell by 7.94 mW, the budget's figure. The other
+3.2 mW came from the inferred gates. Setup at SS is +26.9 ps (release 1.1:
++41.9 ps), hold at FF +12.6 ps, the engine's IR drop 0.22% and 0.21% (the
+worst cell a tree buffer, 1.51 mV) and the clock slew at its registers
+25.3 ps at TT. The mutation check caught 93.3% and 85% (release 1.1: 86.7%
+and 85%).
+
+``scripts/power_breakdown.py`` fails on a run that holds no power figure
+("FAIL build/signoff/csu_engine_lp.place_power/report.json has no figure
+power_mw"), and ``scripts/check_engine_power.py`` fails on release 1.1's top
+configuration against this engine ("42.85 mW in
+signoff/balaton_csu_compact.toml, 31.6949 mW measured ... FAIL").
+
 Top
 ---
 
@@ -219,6 +301,33 @@ Layout checks of both low-power levels (``build/checks_lp``):
 - the proofs of the surviving mutants on the low-power RTL pass, and their
   broken copies fail;
 - the top's floorplan and scan checks pass.
+
+Top record run
+--------------
+
+``signoff run signoff/balaton_csu_lp.toml -j 8 --record --out
+build/signoff/balaton_csu_lp.full`` (the command of ``make
+balaton_csu_lp-signoff``, run by hand so as not to run the engine's again),
+on the top of commit a9672ee with the engine power of commit dc53880:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 517 s
+   PASS  ir           2 of 2 items passed, 729 s
+   PASS  mutants      2 of 2 items passed, 976 s
+   PASS  drc          3 of 3 items passed, 2852 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... die_area_um2=1.3503e+05 ... cell_area_um2=2825.2 ... power_mw=261.49 period_ns=0.943 setup_slack_ns=0.07012 hold_slack_ns=0.011646 ...
+   SIGNOFF PASS balaton_csu_lp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its goals read ``power_mw 261.49 (at most 280)`` and ``die_area_um2
+1.3503e+05 (at most 1.36e+05)``. The block is the eight engines at the
+engine's 31.695 mW (253.56 mW) and the top's own cells, 7.93 mW (flops
+4.62, clock tree 2.26, other logic 1.04; release 1.1: 7.95). Setup at SS is
++70.1 ps (release 1.1: +87.0 ps), hold at FF +11.6 ps, the top grid's drop
+0.71% and 1.07% (release 1.1: 0.96% and 1.44%, the engines now draw less)
+and the mutation check caught 100% and 90%.
 
 Release 1.1 rebuilt
 -------------------

@@ -53,6 +53,24 @@ balaton_csu_eco,setup_slack_ns,0.039819
 balaton_csu_eco,synth_cells,11924
 balaton_csu_eco,timed_endpoints,19135
 balaton_csu_eco,wire_length_um,405895
+balaton_csu_lp,bench_cluster_interval,13.79
+balaton_csu_lp,bench_engine_cycles,157
+balaton_csu_lp,bench_lanes,4
+balaton_csu_lp,cell_area_um2,2825.21
+balaton_csu_lp,cluster_interval_lane_product,55.16
+balaton_csu_lp,core_area_um2,133320
+balaton_csu_lp,die_area_um2,135034
+balaton_csu_lp,engine_cycles_lane_product,628
+balaton_csu_lp,excepted_endpoints,4
+balaton_csu_lp,exceptions,5
+balaton_csu_lp,hold_slack_ns,0.011646
+balaton_csu_lp,max_delays_ns,0.943
+balaton_csu_lp,period_ns,0.943
+balaton_csu_lp,power_mw,261.487
+balaton_csu_lp,setup_slack_ns,0.07012
+balaton_csu_lp,synth_cells,11924
+balaton_csu_lp,timed_endpoints,19135
+balaton_csu_lp,wire_length_um,395090
 csu_engine,bench_cluster_interval,13.79
 csu_engine,bench_engine_cycles,157
 csu_engine,bench_lanes,4

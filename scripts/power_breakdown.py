@@ -6,9 +6,10 @@ workload's activity, and the level's netlist for the clock tree. Each
 instance falls in one class:
 
   SRAM models     the SRAM macros' own Liberty power
-  SRAM estimates  what the run adds to each macro (the specification's
+  SRAM estimates  what the run adds to each SRAM (the specification's
                   full-rate estimates); no design change moves it
-  blocks          hardened blocks (the engines in the top), at their figure
+  blocks          hardened blocks (the engines in the top), whose power the
+                  run adds as the configuration gives it
   flops           flip-flops and latches
   gates           clock gates (ICG cells)
   clock tree      buffers and inverters that the clock passes through
@@ -194,7 +195,7 @@ for gate, count in sorted(gated_flops.items()):
 result = {
     "power_mw": figures["power_mw"],
     "classes_mw": {key: round(value, 3) for key, (value, _) in classes.items()},
-    "sram_estimates_mw": round(estimates, 3),
+    "added_to_macros_mw": round(estimates, 3),
     "leakage_mw": round(leakage * 1e3, 3),
     "flops": flops,
     "flops_behind_gates": behind,
@@ -207,7 +208,10 @@ print(f"power of {report.get('name', args.run)}: {figures['power_mw']:.2f} mW "
 print(f"{'class':<16}{'mW':>9}{'instances':>11}")
 for key, (value, count) in classes.items():
     print(f"{key:<16}{value:9.2f}{count:11d}")
-print(f"{'SRAM estimates':<16}{estimates:9.2f}")
+# The run adds to each macro what the configuration gives: the SRAM
+# estimates in an engine, each engine's own figure in the top.
+added = "engines as given" if classes["blocks"][1] else "SRAM estimates"
+print(f"{added:<16}{estimates:9.2f}")
 print(f"{'leakage (in the above)':<26}{leakage * 1e3:.2f}")
 print(f"flops behind a gate: {behind} of {flops} ({100.0 * behind / flops:.1f}%), "
       f"behind {len(gates)} gates" + (f", open {100.0 * duty_weighted / behind:.1f}% of the cycles on average "
