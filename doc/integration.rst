@@ -213,8 +213,9 @@ low-power layouts (``make flat-timing-lp``) gives:
 Flat setup at SS is +16.6 ps and flat hold at FF +11.6 ps, in both modes.
 The worst clock slew at a tree pin is 56.5 ps at SS, 45.0 ps at TT and
 40.3 ps at FF, at the clock input of ``u_tmpl_a``'s SRAM gate in each
-engine, against 60 ps at SS and TT. These figures of release 1.2 come from the whole runs that wrote its record
-and from the layout checks of the same build (``runs/lp_power.rst``).
+engine, against 60 ps at SS and TT. These figures of release 1.2 come from ``make signoff`` on a clean checkout
+of commit 5b7f8af, which is release 1.2 (the note Balaton-CSU release 1.2),
+and its ``make handoff-lp``.
 
 
 Pins

@@ -12,9 +12,13 @@ low-power engine or block is a drop-in for release 1.1's. Releases 1.0 and
 1.1 stay buildable from the same commit (``make signoff-1.0`` and ``make
 signoff-1.1``).
 
-Every figure below comes from the whole runs that wrote release 1.2's
-record (plain runs with ``--record``) and from the project's checks of the
-same build (``runs/lp_power.rst``).
+Every figure below comes from one ``make signoff`` on a clean checkout of
+commit 5b7f8af, with the locked files beside it and an empty build folder.
+It rebuilt both low-power levels to GDS from the committed files, ran the
+whole run of each level under the release bars and every project check, and
+ended with status 0 after 94 min 56 s. Its layouts, views and GDS are byte
+for byte those of the record runs (``runs/lp_power.rst``). Later commits
+change documents, the run records and the README's table script.
 
 What 1.2 contains
 -----------------
@@ -53,13 +57,13 @@ Sign-off verdicts
      - Run
      - Verdict
    * - ``csu_engine_lp``
-     - whole run, ``--record``
-     - SIGNOFF PASS, 28 checks passed
+     - whole run, ``--release``
+     - SIGNOFF PASS, 29 checks passed (lock and record included)
    * - ``balaton_csu_lp``
-     - whole run, ``--record``
-     - SIGNOFF PASS, 29 checks passed (levels included)
+     - whole run, ``--release``
+     - SIGNOFF PASS, 30 checks passed (lock, levels and record included)
 
-The project's checks of the same build: the engine power that the top's
+The project's checks of the same call: the engine power that the top's
 configuration gives against the engine's run (31.695 mW against
 31.6949 mW), equivalence of the low-power engine with its RTL, the
 comparison of the engine's pins with release 1.1's (153 pins, no
@@ -69,8 +73,9 @@ test enables and SRAM gates, on the routed databases), four-state runs of
 the low-power RTL and of both layout netlists, scan shift through all 18
 chains, flat timing in both modes, clock slew at every tree pin at SS, TT
 and FF in both modes (60 ps at SS and TT), and the mutant proofs on the
-low-power RTL (``make proofs-lp``) all passed. ``make handoff-lp
-handoff-lp-check`` built and read back the 27 hand-off files.
+low-power RTL (``make proofs-lp``) all passed. After the run, ``make
+handoff-lp handoff-lp-check`` in the same build folder built and read back
+the 27 hand-off files.
 
 Power by class
 --------------

@@ -650,6 +650,7 @@ Release 1.1 lays the same function out on the compact outline that the note
 Its engines are 121.608 x 116.64 um at 64.8%, its vertical channels 7.992 um
 wide and its column fences at 60%. The die is at most 14,226 um2 for the
 engine and 136,000 um2 for the top. Every other rule of this section holds.
+Release 1.2 keeps this outline and release 1.1's engine pins.
 
 Power
 -----

@@ -180,6 +180,11 @@ nets that feed the SRAM gates keep release 1.1's BUFx12f: the gate's clock
 input beside ``u_tmpl_a`` is the engine's worst tree pin at SS (56.5 ps in
 flat timing), 33 um from its driver.
 
+The routed engine is ``doc/images/csu_engine_lp.png`` (``make
+csu_engine_lp-picture``): the SRAMs and the logic lie as in release 1.1, and
+the SRAM gates stand beside their clock buffers at the pin edges. The
+pictures of the first and second builds were not kept.
+
 Project checks of the routed engine (``make csu_engine_lp-checks
 csu_engine_lp-pins csu_engine_lp-equiv``): utilization 61.85%, keep-outs,
 Vt mix, layers, macros and chains pass; the clock gate check passes on 99
@@ -287,6 +292,9 @@ insertion rose from 221.12 to 253.07 ps, and the top's balance followed:
    clock: west column registers mean arrival 545.4 ps, engine registers 549.4 ps (257.5 ps inside), -4.0 ps
    clock: east column registers mean arrival 555.8 ps, engine registers 549.4 ps (257.5 ps inside), +6.4 ps
 
+The routed top is ``doc/images/balaton_csu_lp.png`` (``make
+balaton_csu_lp-picture``), with release 1.1's floorplan.
+
 Layout checks of both low-power levels (``build/checks_lp``):
 
 - flat timing: SS setup +16.6 ps, FF hold +11.6 ps, in both modes; at SS the
@@ -339,3 +347,30 @@ release build of ddca84d by SHA-256: the synthesized netlists, the engine's
 placed, clock and final DEF, its final netlist, SPEF and GDS, its abstract,
 three Liberty views and clock file, and the top's placed and final DEF,
 final netlist, SPEF and GDS are all the same.
+
+Release run
+-----------
+
+``make signoff`` on a clean checkout of commit 5b7f8af, with the locked files
+beside it and an empty build folder, ended with status 0 after 5,696 s:
+
+.. code-block:: text
+
+   CHECK clock_gates PASS
+   PINS csu_engine: 153 pins of the abstract against 153 of flow/csu_engine/pins_1.1.csv, 0 differences PASS
+   SIGNOFF PASS csu_engine_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   ENGINE POWER csu_engine: 31.695 mW in signoff/balaton_csu_lp.toml, 31.6949 mW measured by build/signoff/csu_engine_lp.full (PASS), difference +0.0001 mW PASS
+   SIGNOFF PASS balaton_csu_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   make signoff: no level or check failed (each level's verdict ends its run's log)
+
+Both whole runs' figures equal the record runs' (power 31.695 and 261.49 mW,
+setup +26.9 and +70.1 ps, hold +12.6 and +11.6 ps), and the engine's and
+top's final DEF, GDS, abstract and SPEF are byte for byte those of the
+record build. Every project check passed as in the record build (flat
+timing +16.6 and +11.6 ps, clock slew 56.5 ps at SS, scan shift 7,829
+cycles). ``make handoff-lp handoff-lp-check`` in the same build folder built
+and read back 27 files.
+
+CI (``.ci/run`` with an empty HOME) passed 11 of 11 steps on a clean clone
+of 1955042 in 678 s beside the engine's record run, and on a clean clone of
+5b7f8af in 634 s beside the release run.

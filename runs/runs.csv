@@ -54,3 +54,5 @@ check_pins_moved_pin,csu_engine_lp,check,,,,,,,lp_power.rst
 release_1.1_rebuilt,csu_engine_compact,layout,,,,,,,lp_power.rst
 lp_engine_signoff_record,csu_engine_lp,signoff,26.9,0,12.6,0,0,7329.5,lp_power.rst
 lp_top_signoff_record,balaton_csu_lp,signoff,70.1,0,11.6,0,0,2825.2,lp_power.rst
+release_1.2_csu_engine_lp,csu_engine_lp,signoff,26.9,0,12.6,0,0,7329.5,lp_power.rst
+release_1.2_balaton_csu_lp,balaton_csu_lp,signoff,70.1,0,11.6,0,0,2825.2,lp_power.rst

@@ -120,7 +120,7 @@ def check_log(build, folder, name, regex, form):
     if not os.path.exists(path):
         return 'not run'
     text = open(path).read()
-    status = re.search(r'^CHECK \w+ (PASS|FAIL)', text, re.M)
+    status = re.search(r'^(?:CHECK \w+|PINS .*) (PASS|FAIL)\s*$', text, re.M)
     values = re.findall(regex, text)
     return form(values) + ' (' + (status.group(1) if status else 'no verdict') + ')'
 
