@@ -61,51 +61,58 @@ balaton_csu_compact-checks: $(COMPACT_TOP)/final.odb
 	$(call run_checks,$(COMPACT_TOP),utilization channels keepouts vt_mix layers macros chains,final)
 
 # LAYOUT SIMULATIONS AND FLAT TIMING
-# The frozen and patched recipes on the compact layouts, with the patched
-# benches. Their inputs and logs go to a folder of their own.
-COMPACT_CHECK_DIR := $(BUILD)/checks_compact
-COMPACT_ENGINE_NETLIST := $(COMPACT_CHECK_DIR)/layout/csu_engine.final.v
-COMPACT_TOP_NETLIST := $(COMPACT_CHECK_DIR)/layout/balaton_csu.final.v
-COMPACT_SCAN_TABLES := $(COMPACT_CHECK_DIR)/layout/scan_chains.final.final.sv
-COMPACT_ENGINE_SPEF := $(COMPACT_ENGINE_NETLIST:.v=.spef)
-COMPACT_TOP_SPEF := $(COMPACT_TOP_NETLIST:.v=.spef)
+# The frozen and patched recipes on the layouts of engine folder $(3) and
+# top folder $(4), with the patched benches, as targets xcheck-netlist-$(1),
+# scan-sim-$(1), flat-timing-$(1) and clock-slew-$(1) and variables named
+# $(2)_*. Their inputs and logs go to folder $(5). The clock slew limit
+# holds at SS too.
+define layout_checks
+$(2)_CHECK_DIR := $(5)
+$(2)_ENGINE_NETLIST := $(5)/layout/csu_engine.final.v
+$(2)_TOP_NETLIST := $(5)/layout/balaton_csu.final.v
+$(2)_SCAN_TABLES := $(5)/layout/scan_chains.final.final.sv
+$(2)_ENGINE_SPEF := $(5)/layout/csu_engine.final.spef
+$(2)_TOP_SPEF := $(5)/layout/balaton_csu.final.spef
 
-$(COMPACT_ENGINE_NETLIST): $(COMPACT_ENGINE)/final.odb scripts/scan_sim.tcl
-	$(layout_netlist)
+$(5)/layout/csu_engine.final.v: $(3)/final.odb scripts/scan_sim.tcl
+	$$(layout_netlist)
 
-$(COMPACT_TOP_NETLIST): $(COMPACT_TOP)/final.odb scripts/scan_sim.tcl
-	$(layout_netlist)
+$(5)/layout/balaton_csu.final.v: $(4)/final.odb scripts/scan_sim.tcl
+	$$(layout_netlist)
 
-$(COMPACT_ENGINE_SPEF): $(COMPACT_ENGINE)/final.odb scripts/flat_timing.tcl
-	$(layout_spef)
+$(5)/layout/csu_engine.final.spef: $(3)/final.odb scripts/flat_timing.tcl
+	$$(layout_spef)
 
-$(COMPACT_TOP_SPEF): $(COMPACT_TOP)/final.odb scripts/flat_timing.tcl
-	$(layout_spef)
+$(5)/layout/balaton_csu.final.spef: $(4)/final.odb scripts/flat_timing.tcl
+	$$(layout_spef)
 
-COMPACT_LAYOUT_CHECKS := xcheck-netlist-compact scan-sim-compact flat-timing-compact clock-slew-compact
-.PHONY: $(COMPACT_LAYOUT_CHECKS)
-$(COMPACT_LAYOUT_CHECKS) $(COMPACT_SCAN_TABLES): CHECK_DIR := $(COMPACT_CHECK_DIR)
-$(COMPACT_LAYOUT_CHECKS) $(COMPACT_SCAN_TABLES): ENGINE_NETLIST := $(COMPACT_ENGINE_NETLIST)
-$(COMPACT_LAYOUT_CHECKS) $(COMPACT_SCAN_TABLES): TOP_NETLIST := $(COMPACT_TOP_NETLIST)
-$(COMPACT_LAYOUT_CHECKS): ENGINE_SPEF := $(COMPACT_ENGINE_SPEF)
-$(COMPACT_LAYOUT_CHECKS): TOP_SPEF := $(COMPACT_TOP_SPEF)
-$(COMPACT_LAYOUT_CHECKS): SCAN_TABLES := $(COMPACT_SCAN_TABLES)
+$(2)_LAYOUT_CHECKS := xcheck-netlist-$(1) scan-sim-$(1) flat-timing-$(1) clock-slew-$(1)
+.PHONY: $$($(2)_LAYOUT_CHECKS)
+$$($(2)_LAYOUT_CHECKS) $$($(2)_SCAN_TABLES): CHECK_DIR := $(5)
+$$($(2)_LAYOUT_CHECKS) $$($(2)_SCAN_TABLES): ENGINE_NETLIST := $$($(2)_ENGINE_NETLIST)
+$$($(2)_LAYOUT_CHECKS) $$($(2)_SCAN_TABLES): TOP_NETLIST := $$($(2)_TOP_NETLIST)
+$$($(2)_LAYOUT_CHECKS): ENGINE_SPEF := $$($(2)_ENGINE_SPEF)
+$$($(2)_LAYOUT_CHECKS): TOP_SPEF := $$($(2)_TOP_SPEF)
+$$($(2)_LAYOUT_CHECKS): SCAN_TABLES := $$($(2)_SCAN_TABLES)
 
-$(COMPACT_SCAN_TABLES): $(COMPACT_TOP_NETLIST) $(COMPACT_ENGINE_NETLIST) scripts/scan_sim.tcl
-	$(scan_tables)
+$$($(2)_SCAN_TABLES): $$($(2)_TOP_NETLIST) $$($(2)_ENGINE_NETLIST) scripts/scan_sim.tcl
+	$$(scan_tables)
 
-xcheck-netlist-compact: $(CELL_MODELS) $(COMPACT_ENGINE_NETLIST) $(COMPACT_TOP_NETLIST) $(ECO)/tree.done
-	$(patched_xcheck_netlist)
+xcheck-netlist-$(1): $$(CELL_MODELS) $$($(2)_ENGINE_NETLIST) $$($(2)_TOP_NETLIST) $$(ECO)/tree.done
+	$$(patched_xcheck_netlist)
 
-scan-sim-compact: $(CELL_MODELS) $(COMPACT_ENGINE_NETLIST) $(COMPACT_TOP_NETLIST) $(COMPACT_SCAN_TABLES) $(ECO)/tree.done
-	$(patched_scan_sim)
+scan-sim-$(1): $$(CELL_MODELS) $$($(2)_ENGINE_NETLIST) $$($(2)_TOP_NETLIST) $$($(2)_SCAN_TABLES) $$(ECO)/tree.done
+	$$(patched_scan_sim)
 
-flat-timing-compact: $(COMPACT_ENGINE_NETLIST) $(COMPACT_TOP_NETLIST) $(COMPACT_ENGINE_SPEF) $(COMPACT_TOP_SPEF)
-	$(call flat_runs,scripts/flat_timing.tcl,SS FF,timing)
+flat-timing-$(1): $$($(2)_ENGINE_NETLIST) $$($(2)_TOP_NETLIST) $$($(2)_ENGINE_SPEF) $$($(2)_TOP_SPEF)
+	$$(call flat_runs,scripts/flat_timing.tcl,SS FF,timing)
 
-clock-slew-compact: export SLEW_LIMIT_CORNERS = SS
-clock-slew-compact: $(COMPACT_ENGINE_NETLIST) $(COMPACT_TOP_NETLIST) $(COMPACT_ENGINE_SPEF) $(COMPACT_TOP_SPEF)
-	$(call flat_runs,scripts/clock_slew.tcl,SS TT FF,slew)
+clock-slew-$(1): export SLEW_LIMIT_CORNERS = SS
+clock-slew-$(1): $$($(2)_ENGINE_NETLIST) $$($(2)_TOP_NETLIST) $$($(2)_ENGINE_SPEF) $$($(2)_TOP_SPEF)
+	$$(call flat_runs,scripts/clock_slew.tcl,SS TT FF,slew)
+endef
+
+$(eval $(call layout_checks,compact,COMPACT,$(COMPACT_ENGINE),$(COMPACT_TOP),$(BUILD)/checks_compact))
 
 # SIGN-OFF
 # The whole runs of both levels, the top's after the engine's, which its

@@ -164,24 +164,20 @@ endef
 handoff-check:
 	$(HANDOFF_CHECKS)
 
-# RELEASE 1.1
-# The compact top with the compact engines, in a folder of its own.
-.PHONY: handoff-compact handoff-compact-check
-HANDOFF_COMPACT = HANDOFF=$(BUILD)/handoff_compact HANDOFF_TOP=$(BUILD)/compact/balaton_csu \
-  HANDOFF_TOP_ENGINE=$(BUILD)/compact/csu_engine HANDOFF_ENGINE=$(BUILD)/compact/csu_engine
-handoff-compact:
-	$(MAKE) --no-print-directory handoff $(HANDOFF_COMPACT)
+# LATER RELEASES
+# Targets $(1) and $(1)-check build and read back the views of the top in
+# folder $(3) with the engines of folder $(4), in folder $(2).
+define handoff_release
+.PHONY: $(1) $(1)-check
+$(1):
+	$$(MAKE) --no-print-directory handoff HANDOFF=$(2) HANDOFF_TOP=$(3) HANDOFF_TOP_ENGINE=$(4) HANDOFF_ENGINE=$(4)
 
-handoff-compact-check:
-	$(MAKE) --no-print-directory handoff-check $(HANDOFF_COMPACT)
+$(1)-check:
+	$$(MAKE) --no-print-directory handoff-check HANDOFF=$(2) HANDOFF_TOP=$(3) HANDOFF_TOP_ENGINE=$(4) HANDOFF_ENGINE=$(4)
+endef
 
-# RELEASE 1.2
-# The low-power top with the low-power engines, in a folder of its own.
-.PHONY: handoff-lp handoff-lp-check
-HANDOFF_LP = HANDOFF=$(BUILD)/handoff_lp HANDOFF_TOP=$(BUILD)/lp/balaton_csu \
-  HANDOFF_TOP_ENGINE=$(BUILD)/lp/csu_engine HANDOFF_ENGINE=$(BUILD)/lp/csu_engine
-handoff-lp:
-	$(MAKE) --no-print-directory handoff $(HANDOFF_LP)
+# Release 1.1: the compact top with the compact engines
+$(eval $(call handoff_release,handoff-compact,$(BUILD)/handoff_compact,$(BUILD)/compact/balaton_csu,$(BUILD)/compact/csu_engine))
 
-handoff-lp-check:
-	$(MAKE) --no-print-directory handoff-check $(HANDOFF_LP)
+# Release 1.2: the low-power top with the low-power engines
+$(eval $(call handoff_release,handoff-lp,$(BUILD)/handoff_lp,$(BUILD)/lp/balaton_csu,$(BUILD)/lp/csu_engine))

@@ -124,57 +124,16 @@ balaton_csu_lp-power:
 	  --json $(LP_TOP)/power_breakdown.json
 
 # LAYOUT SIMULATIONS AND FLAT TIMING
-# The patched benches on the low-power layouts. Their inputs and logs go to
-# a folder of their own.
-LP_CHECK_DIR := $(BUILD)/checks_lp
-LP_ENGINE_NETLIST := $(LP_CHECK_DIR)/layout/csu_engine.final.v
-LP_TOP_NETLIST := $(LP_CHECK_DIR)/layout/balaton_csu.final.v
-LP_SCAN_TABLES := $(LP_CHECK_DIR)/layout/scan_chains.final.final.sv
-LP_ENGINE_SPEF := $(LP_ENGINE_NETLIST:.v=.spef)
-LP_TOP_SPEF := $(LP_TOP_NETLIST:.v=.spef)
-
-$(LP_ENGINE_NETLIST): $(LP_ENGINE)/final.odb scripts/scan_sim.tcl
-	$(layout_netlist)
-
-$(LP_TOP_NETLIST): $(LP_TOP)/final.odb scripts/scan_sim.tcl
-	$(layout_netlist)
-
-$(LP_ENGINE_SPEF): $(LP_ENGINE)/final.odb scripts/flat_timing.tcl
-	$(layout_spef)
-
-$(LP_TOP_SPEF): $(LP_TOP)/final.odb scripts/flat_timing.tcl
-	$(layout_spef)
-
-LP_LAYOUT_CHECKS := xcheck-netlist-lp scan-sim-lp flat-timing-lp clock-slew-lp
-.PHONY: xcheck-lp $(LP_LAYOUT_CHECKS)
-$(LP_LAYOUT_CHECKS) $(LP_SCAN_TABLES): CHECK_DIR := $(LP_CHECK_DIR)
-$(LP_LAYOUT_CHECKS) $(LP_SCAN_TABLES): ENGINE_NETLIST := $(LP_ENGINE_NETLIST)
-$(LP_LAYOUT_CHECKS) $(LP_SCAN_TABLES): TOP_NETLIST := $(LP_TOP_NETLIST)
-$(LP_LAYOUT_CHECKS): ENGINE_SPEF := $(LP_ENGINE_SPEF)
-$(LP_LAYOUT_CHECKS): TOP_SPEF := $(LP_TOP_SPEF)
-$(LP_LAYOUT_CHECKS): SCAN_TABLES := $(LP_SCAN_TABLES)
-
-$(LP_SCAN_TABLES): $(LP_TOP_NETLIST) $(LP_ENGINE_NETLIST) scripts/scan_sim.tcl
-	$(scan_tables)
+# Release 1.1's checks (compact.mk) on the low-power layouts, in a folder of
+# their own.
+$(eval $(call layout_checks,lp,LP,$(LP_ENGINE),$(LP_TOP),$(BUILD)/checks_lp))
+.PHONY: xcheck-lp
 
 # Four-state run on the low-power RTL
 xcheck-lp: $(LP)/tree.done
 	@mkdir -p $(LP_CHECK_DIR)
 	@$(SIM_RUN) $(LP_TOP_RTL) $(ECO_TREE)/tb/models/*.sv $(ECO_TREE)/tb/xcheck_tb.sv --top xcheck_tb \
 	  > $(LP_CHECK_DIR)/xcheck_rtl.log 2>&1; $(call check_log,$(LP_CHECK_DIR)/xcheck_rtl.log,XCHECK)
-
-xcheck-netlist-lp: $(CELL_MODELS) $(LP_ENGINE_NETLIST) $(LP_TOP_NETLIST) $(ECO)/tree.done
-	$(patched_xcheck_netlist)
-
-scan-sim-lp: $(CELL_MODELS) $(LP_ENGINE_NETLIST) $(LP_TOP_NETLIST) $(LP_SCAN_TABLES) $(ECO)/tree.done
-	$(patched_scan_sim)
-
-flat-timing-lp: $(LP_ENGINE_NETLIST) $(LP_TOP_NETLIST) $(LP_ENGINE_SPEF) $(LP_TOP_SPEF)
-	$(call flat_runs,scripts/flat_timing.tcl,SS FF,timing)
-
-clock-slew-lp: export SLEW_LIMIT_CORNERS = SS
-clock-slew-lp: $(LP_ENGINE_NETLIST) $(LP_TOP_NETLIST) $(LP_ENGINE_SPEF) $(LP_TOP_SPEF)
-	$(call flat_runs,scripts/clock_slew.tcl,SS TT FF,slew)
 
 # PROOFS
 # The patched tree's proofs on the low-power RTL, in a folder that holds

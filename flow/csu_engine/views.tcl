@@ -29,6 +29,12 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views/csu_engine_$view_corner.spef
 read_spef $views/csu_engine_$view_corner.spef
 
+# REGISTER ARRIVALS
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin is_register_clock]} { lappend arrivals [get_property $pin arrival_max_rise] }
+}
+
 # VIEWS
 write_timing_model -corner $view_corner -library_name csu_engine_$view_corner $views/csu_engine_$view_corner.lib
 if {$view_corner eq $slow_corner} {
@@ -39,10 +45,6 @@ if {$view_corner eq $slow_corner} {
   # The Liberty view holds only the earliest and latest clock paths. The top
   # balances its registers to the mean, which is written here, from a clk
   # pin driven with no slew.
-  set arrivals {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin is_register_clock]} { lappend arrivals [get_property $pin arrival_max_rise] }
-  }
   set clock_file [open $views/csu_engine_clock.txt w]
   puts $clock_file [format "registers %d" [llength $arrivals]]
   puts $clock_file [format "insertion_mean_ps %.2f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
@@ -53,10 +55,6 @@ if {$view_corner eq $slow_corner} {
 
 # SRAM CLOCK PINS
 # Each SRAM clock pin's arrival against the registers' mean, at this corner
-set arrivals {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin is_register_clock]} { lappend arrivals [get_property $pin arrival_max_rise] }
-}
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set latency_file [open $build_dir/sram_latency_$view_corner.txt w]
 puts $latency_file [format "registers %d mean_ps %.2f" [llength $arrivals] $mean]
