@@ -98,6 +98,17 @@ The review of the plan then read this layout (review rows P5 to P9):
 - The SRAM buffer beside ``u_tmpl_b`` had the leaf's BUFx4f (81.6 ps at
   SS). Every SRAM buffer is now a BUFx8.
 
+Three make calls side by side (failed)
+--------------------------------------
+
+After the third engine, three make calls were started at the same time (the
+engine's record run, the top's layout, the engine's checks). All three found
+the patched copy's stamp changed and rebuilt ``build/eco/tree`` at once, and
+each failed on the others' files ("eco-tree: eco/0002-model-and-cases.patch
+does not apply", "rm: cannot remove 'build/eco/tree/tests/cases'"). The
+copies were rebuilt by one call, and from then on runs that share a stage
+went into one make call with ``-j``. CI's parallel groups share no stage.
+
 Second and third engines
 ------------------------
 

@@ -48,6 +48,7 @@ lp_engine_place_power,csu_engine_lp,place,,,,,,,lp_power.rst
 lp_engine_first,csu_engine_lp,final,23.9,0,13.1,0,0,9863,lp_power.rst
 lp_engine_second_stopped,csu_engine_lp,clock,,,,,,,lp_power.rst
 lp_engine_third,csu_engine_lp,final,16.7,0,12.8,0,0,9852,lp_power.rst
+lp_parallel_make_calls,csu_engine_lp,signoff,,,,,,,lp_power.rst
 lp_top,balaton_csu_lp,final,,0,,0,0,,lp_power.rst
 check_clock_gates_bad_inputs,csu_engine_lp,check,,,,,,,lp_power.rst
 check_pins_moved_pin,csu_engine_lp,check,,,,,,,lp_power.rst
