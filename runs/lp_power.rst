@@ -359,6 +359,15 @@ placed, clock and final DEF, its final netlist, SPEF and GDS, its abstract,
 three Liberty views and clock file, and the top's placed and final DEF,
 final netlist, SPEF and GDS are all the same.
 
+After the views stage was rewritten to read the register arrivals once
+(commit 16f450d), the views of release 1.1's and 1.2's engines were built
+again in the working build and are byte for byte the release builds'
+(abstract, netlist, Liberty and SPEF per corner, clock and SRAM latency
+files). The same working build also rebuilt release 1.0's frozen engine and
+ECO'd engine from synthesis on the current flow: their final DEF and
+netlist, abstract and Liberty views are byte for byte release 1.0's release
+build of 1aee30d.
+
 Release run
 -----------
 
@@ -384,4 +393,5 @@ and read back 27 files.
 
 CI (``.ci/run`` with an empty HOME) passed 11 of 11 steps on a clean clone
 of 1955042 in 678 s beside the engine's record run, and on a clean clone of
-5b7f8af in 634 s beside the release run.
+5b7f8af in 634 s beside the release run, on 1fb84d7 in 559 s and on
+55fd271 in 513 s.
