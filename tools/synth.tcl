@@ -44,7 +44,13 @@ if {$gating} {
 }
 
 # BUILD
-synthesize -stages $out/stages
+# SYNTH_EFFORT (low, medium, high or max) sets how long synthesis searches
+# its sized cells; without it, the tool's default (medium).
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $out/stages
 if {$gating} { write_hints $out/hints }
 report_results
 report_cell_usage > $out/synth.cells
