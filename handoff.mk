@@ -125,9 +125,10 @@ handoff: export HANDOFF_NOTE = $(HANDOFF_README)
 handoff: $(TOP_VIEW_FILES) $(HANDOFF_TOP)/final.odb $(HANDOFF)/balaton_csu.gds $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_ENGINE_GDS) | $(HANDOFF)
 	cd $(HANDOFF) && rm -f $(filter-out balaton_csu.gds,$(HANDOFF_FILES))
 	cp $(TOP_VIEW_FILES) $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_SDC) $(HANDOFF)/
+	$(if $(HANDOFF_PERIOD_PS),sed -i 's/^set csu_period 943$$/set csu_period $(HANDOFF_PERIOD_PS)/' $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDC))))
 	cp $(HANDOFF_ENGINE_GDS) $(HANDOFF)/csu_engine.gds
-	BUDGET_BLOCK=balaton_csu BUDGET_DEF=$(HANDOFF_TOP)/final.def BUDGET_OUT=$(HANDOFF) tclsh scripts/port_budgets.tcl
-	BUDGET_BLOCK=csu_engine BUDGET_DEF=$(HANDOFF_ENGINE_DEF) BUDGET_OUT=$(HANDOFF) tclsh scripts/port_budgets.tcl
+	$(HANDOFF_PERIOD_ENV) BUDGET_BLOCK=balaton_csu BUDGET_DEF=$(HANDOFF_TOP)/final.def BUDGET_OUT=$(HANDOFF) tclsh scripts/port_budgets.tcl
+	$(HANDOFF_PERIOD_ENV) BUDGET_BLOCK=csu_engine BUDGET_DEF=$(HANDOFF_ENGINE_DEF) BUDGET_OUT=$(HANDOFF) tclsh scripts/port_budgets.tcl
 	printf '%s\n' "$$HANDOFF_NOTE" > $(HANDOFF)/README.rst
 	$(HANDOFF_CHECKS)
 
@@ -166,11 +167,16 @@ handoff-check:
 
 # LATER RELEASES
 # Targets $(1) and $(1)-check build and read back the views of the top in
-# folder $(3) with the engines of folder $(4), in folder $(2).
+# folder $(3) with the engines of folder $(4), in folder $(2). With a
+# period $(5) in ps, the constraints are copied with that period written in
+# them, and the port budgets are read at it.
+HANDOFF_PERIOD_PS ?=
+HANDOFF_PERIOD_ENV = $(if $(HANDOFF_PERIOD_PS),CSU_PERIOD_PS=$(HANDOFF_PERIOD_PS))
 define handoff_release
 .PHONY: $(1) $(1)-check
 $(1):
-	$$(MAKE) --no-print-directory handoff HANDOFF=$(2) HANDOFF_TOP=$(3) HANDOFF_TOP_ENGINE=$(4) HANDOFF_ENGINE=$(4)
+	$$(MAKE) --no-print-directory handoff HANDOFF=$(2) HANDOFF_TOP=$(3) HANDOFF_TOP_ENGINE=$(4) HANDOFF_ENGINE=$(4) \
+	  HANDOFF_PERIOD_PS=$(5)
 
 $(1)-check:
 	$$(MAKE) --no-print-directory handoff-check HANDOFF=$(2) HANDOFF_TOP=$(3) HANDOFF_TOP_ENGINE=$(4) HANDOFF_ENGINE=$(4)
@@ -181,3 +187,6 @@ $(eval $(call handoff_release,handoff-compact,$(BUILD)/handoff_compact,$(BUILD)/
 
 # Release 1.2: the low-power top with the low-power engines
 $(eval $(call handoff_release,handoff-lp,$(BUILD)/handoff_lp,$(BUILD)/lp/balaton_csu,$(BUILD)/lp/csu_engine))
+
+# Release 1.3: the speed-grade top with the speed-grade engines, at 870 ps
+$(eval $(call handoff_release,handoff-fast,$(BUILD)/handoff_fast,$(BUILD)/fast/balaton_csu,$(BUILD)/fast/csu_engine,870))

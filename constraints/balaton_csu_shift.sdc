@@ -1,3 +1,10 @@
+# PERIOD
+# The functional period in ps: 943 for releases 1.0 to 1.2, or the value of
+# CSU_PERIOD_PS in the environment (870 for release 1.3, set by its make
+# rules and by the [[mode]] vars of its sign-off configurations).
+set csu_period 943
+if {[info exists ::env(CSU_PERIOD_PS)]} { set csu_period $::env(CSU_PERIOD_PS) }
+
 # CLOCK
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
@@ -48,5 +55,5 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # has no input delay. Its path to the first stage is bounded at the functional
 # period, and its hold check is dropped because the synchronizer absorbs any
 # arrival time.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $csu_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

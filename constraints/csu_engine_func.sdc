@@ -1,5 +1,12 @@
+# PERIOD
+# The functional period in ps: 943 for releases 1.0 to 1.2, or the value of
+# CSU_PERIOD_PS in the environment (870 for release 1.3, set by its make
+# rules and by the [[mode]] vars of its sign-off configurations).
+set csu_period 943
+if {[info exists ::env(CSU_PERIOD_PS)]} { set csu_period $::env(CSU_PERIOD_PS) }
+
 # CLOCK
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period $csu_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -24,7 +31,7 @@ set_load 10 [all_outputs]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget [expr {0.6 * 943}]
+set budget [expr {0.6 * $csu_period}]
 
 # Word bus, configuration strobe and credit, west edge
 set_input_delay {*}$outside -max $budget [get_ports {dist_valid dist_sop dist_eop dist_data[*] cfg_valid cfg_sel[*] cfg_addr[*]}]

@@ -620,6 +620,12 @@ estimates. Port budgets in ``func``:
 Each engine port is registered at its boundary, with 60% of the period outside
 the engine and 40% inside in the engine's own constraints.
 
+The functional period stands once in each functional constraints file (and in
+the shift file for the reset's bound), as ``csu_period``: 943 ps, or the value
+of ``CSU_PERIOD_PS`` in the environment. Release 1.3 sets 870 ps there
+(section Speed grade at 1.15 GHz (release 1.3)); the engine's port budgets
+follow as 522 ps outside and 348 ps inside, and the top's stay 380 and 470 ps.
+
 Floorplan
 ---------
 
@@ -947,3 +953,92 @@ exactly 34.0 mW gives a block of 8 x 34.0 + 7.95 = 279.95 mW, so the block
 goal binds unless the engines land below theirs or the top's own banks are
 gated too; at the expected engine the block is about 263 mW. Every power
 figure rests on the SRAM models and estimates and is an estimate.
+
+Speed grade at 1.15 GHz (release 1.3)
+-------------------------------------
+
+Release 1.3 is a faster speed grade of release 1.2: the same function,
+outline, engine pins, modes and low-power clocking, at 870 ps (1.15 GHz) at
+SS, 0.63 V, 100 C, with the uncertainties, derates, shift period and the
+top's port budgets as before. At the bench's cluster interval of 13.79
+cycles the unit takes 83.4 million clusters per second (76.9 at 943 ps).
+Registers may move inside the units, as patches in ``fast/`` applied to a copy
+of the low-power RTL, so that the frozen RTL and releases 1.0 to 1.2 build as
+they are.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's routed engine, timed at 870 ps in the flow's setup (SS, its
+extracted parasitics), fails on 405 endpoints by 7.98 ns in all, the worst by
+56.4 ps; 405 endpoints also lay within 73 ps of the limit at 943 ps. They
+spread over every arithmetic stage of the loop: the solver's first product
+stage (218 endpoints in ``u_solver``, with its cross term and third stage),
+the look-ahead products (81 in ``u_tracker``), the correlator's products (36),
+and outside the loop the result unit's shared multiplier (47) and the
+projection's square (23). No stage holds slack to take logic from another:
+synthesis built every stage just to 943 ps. Release 1.2's top fails at 870 ps
+on 22 endpoints, the worst by 7.9 ps, all from ``out_ready`` to the merger's
+output register (``runs/fast.rst``).
+
+Register levels
+~~~~~~~~~~~~~~~
+
+No register level is added and none is moved. The same RTL synthesized for
+870 ps (with the high search effort) and laid out on release 1.2's floorplan
+and settings meets 870 ps with about 23 ps of setup slack in the engine, in
+less cell area than release 1.2's (``runs/fast.rst``), so an added level
+would cost loop cycles, flops and their clock power for no timing that the
+release needs. The loop from template address to best update stays 14
+cycles of the limit of 16, the best-residual compare and select stays in one
+cycle, and both assertions in ``csu_tracker`` hold in every bench run as
+before. The ``cycles`` field of every record is therefore release 1.2's, and
+the bench's cluster interval and engine cycles are unchanged; only the
+period shortens. ``fast/`` holds no patch, and the speed-grade copy is the
+low-power RTL.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is release 1.2's: a node for every gate, a tree for each gated net,
+each SRAM's gate one level above release 1.1's feed with its buffer at the
+SRAM's pin edge, and 60 ps of slew at SS and TT at every tree pin. The leaves
+of each gated net are balanced by the tree builder; the spread of register
+clock arrivals behind each gate is recorded at SS for the routed engine, and
+the top registers are balanced to the new engines' mean insertion.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold delay belongs on the branches of the hold-critical endpoints alone,
+never on a net segment that a setup-critical path shares. The timing survey
+(``scripts/timing_survey.tcl``) counts the hold buffers on the 100 worst
+setup paths of each routed level, with their delay, and the run record gives
+that count before and after.
+
+Threshold flavours
+~~~~~~~~~~~~~~~~~~
+
+LVT stays the base; SLVT goes only where the period needs it, within 32% of
+cells at each level. The leakage that it adds is judged against the power
+budget below.
+
+Power budget
+~~~~~~~~~~~~
+
+Power is measured at TT on the workload run at the signed-off period. The
+SRAM estimates are full-rate figures at 943 ps, so at 870 ps they scale by
+943/870 = 1.084, to 4.34 mW per 256x64 and 2.17 mW per 128x64: 15.19 mW per
+engine against 14.00. The goals keep release 1.2's energy per cycle: at most
+36.8 mW per engine and 303 mW for the block. From release 1.2's measured
+breakdown, its 17.69 mW of engine cells become 19.17 mW at 870 ps, so an
+engine draws about 34.4 mW before the cost of speed (SLVT leakage, upsizing,
+new flops and their clock); the top's own cells become 7.93 x 1.084 = 8.6 mW.
+With every engine at 36.8 mW the block would be 8 x 36.8 + 8.6 = 303.0 mW, so
+the block goal binds: the cost of speed is budgeted at 2.3 mW per engine and
+0.8 mW at the top's own cells (8 x 36.7 + 9.4 = 303.0 mW). A new pipeline flop
+behind the tracker's gate would cost about 1 uW at 870 ps with its clock, so
+100 of them would take 0.1 mW of that budget. The top's own registers are not
+gated; gating them is the top's first lever if its share runs out. Every
+power figure rests on the SRAM models and estimates and is an estimate.
+
