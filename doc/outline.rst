@@ -176,3 +176,21 @@ inferred clock gates replace the hold multiplexers of the banks behind them:
 um2), 61.85% of the core outside the SRAMs (release 1.1: 64.77%). The
 utilization check of the low-power engine holds 62.0%. The top's own logic is
 release 1.1's.
+
+Release 1.3: speed grade
+------------------------
+
+Release 1.3 keeps release 1.1's outline and engine pins at both levels, as
+release 1.2 does. The engine core stays 2,212 sites by 424 rows and the die
+121.608 x 116.64 um (14,184.4 um2), with the SRAMs at their places and
+orientations. The floorplan places every pin from
+``flow/csu_engine/pins_1.1.csv``, and ``make csu_engine_fast-pins`` compares
+the speed-grade abstract with that table, so a speed-grade engine is a
+drop-in for a release 1.1 or 1.2 engine. The top keeps release 1.1's die
+(550.8 x 245.16 um), engine places, channels, fences, bumps and grid, with
+the speed-grade engine's views.
+
+The speed-grade engine's synthesized cells are slightly fewer than release
+1.2's (8,713.9 um2 against 8,768.7 um2 before the scan swap), since synthesis
+for 870 ps at the high effort picks other adder and multiplier forms, so the
+utilization check's 62.0% holds for it as well.

@@ -116,22 +116,33 @@ balaton_csu_fast-power:
 	  --json $(FAST_TOP)/power_breakdown.json
 
 # TIMING SURVEYS
-# Setup at SS and hold at FF of each routed level at 870 ps
-# (scripts/timing_survey.tcl), into the level's folder.
+# Setup at SS and hold at FF of a routed level at a period
+# (scripts/timing_survey.tcl), into the level's folder: $(1) level, $(2)
+# build folder, $(3) settings, $(4) period in ps. With $(5) set, the step
+# fails where a hold buffer keeps less than 30 ps of setup slack at SS.
+define timing_survey
+@for corner in SS FF; do \
+  CSU_PERIOD_PS=$(4) SURVEY_CORNER=$$corner SURVEY_LEVEL=$(1) SURVEY_OUT=$(2)/survey_$$corner.txt \
+    FLOW_BUILD=$(2) FLOW_SETTINGS="$(3)" $(PNR_RUN) scripts/timing_survey.tcl > $(2)/survey_$$corner.log 2>&1 \
+    || { tail -n 3 $(2)/survey_$$corner.log; exit 1; }; \
+done
+@grep -h "^endpoints\|^hold_rule\|^HOLD RULE" $(2)/survey_SS.txt
+$(if $(5),@grep -q "^HOLD RULE PASS" $(2)/survey_SS.txt)
+endef
+
 .PHONY: csu_engine_fast-survey balaton_csu_fast-survey
 csu_engine_fast-survey: $(FAST_ENGINE)/final.odb
-	for corner in SS FF; do \
-	  CSU_PERIOD_PS=$(FAST_PERIOD_PS) SURVEY_CORNER=$$corner SURVEY_LEVEL=csu_engine SURVEY_OUT=$(FAST_ENGINE)/survey_$$corner.txt \
-	    FLOW_BUILD=$(FAST_ENGINE) FLOW_SETTINGS="$(ENGINE_FAST_SETTINGS)" $(PNR_RUN) scripts/timing_survey.tcl \
-	    > $(FAST_ENGINE)/survey_$$corner.log 2>&1 || exit 1; \
-	done
+	$(call timing_survey,csu_engine,$(FAST_ENGINE),$(ENGINE_FAST_SETTINGS),$(FAST_PERIOD_PS),check)
 
 balaton_csu_fast-survey: $(FAST_TOP)/final.odb
-	for corner in SS FF; do \
-	  CSU_PERIOD_PS=$(FAST_PERIOD_PS) SURVEY_CORNER=$$corner SURVEY_LEVEL=balaton_csu SURVEY_OUT=$(FAST_TOP)/survey_$$corner.txt \
-	    FLOW_BUILD=$(FAST_TOP) FLOW_SETTINGS="$(TOP_FAST_SETTINGS)" $(PNR_RUN) scripts/timing_survey.tcl \
-	    > $(FAST_TOP)/survey_$$corner.log 2>&1 || exit 1; \
-	done
+	$(call timing_survey,balaton_csu,$(FAST_TOP),$(TOP_FAST_SETTINGS),$(FAST_PERIOD_PS),check)
+
+# Release 1.2's routed levels timed at 870 ps: the figures before the speed
+# grade, in release 1.2's folders.
+.PHONY: fast-survey-before
+fast-survey-before: $(LP_ENGINE)/final.odb $(LP_TOP)/final.odb
+	$(call timing_survey,csu_engine,$(LP_ENGINE),$(ENGINE_LP_SETTINGS),$(FAST_PERIOD_PS))
+	$(call timing_survey,balaton_csu,$(LP_TOP),$(TOP_LP_SETTINGS),$(FAST_PERIOD_PS))
 
 # LAYOUT SIMULATIONS AND FLAT TIMING
 # Release 1.1's checks on the speed-grade layouts, at 870 ps.
@@ -173,7 +184,8 @@ balaton_csu_fast-signoff: $(FAST_TOP)/final.gds $(FAST)/tree.done | csu_engine_f
 # Release 1.3: the speed-grade levels from the committed files to their
 # whole runs, with the project's own checks of their layouts.
 FAST_SIGNOFF := csu_engine_fast-signoff balaton_csu_fast-signoff balaton_csu_fast-engine-power csu_engine_fast-equiv \
-  csu_engine_fast-checks balaton_csu_fast-checks csu_engine_fast-pins proofs-fast xcheck-fast $(FAST_LAYOUT_CHECKS)
+  csu_engine_fast-checks balaton_csu_fast-checks csu_engine_fast-pins csu_engine_fast-survey balaton_csu_fast-survey \
+  proofs-fast xcheck-fast $(FAST_LAYOUT_CHECKS)
 signoff-fast: $(FAST_SIGNOFF)
 
 # PICTURES

@@ -36,6 +36,40 @@ set period [get_property [get_clocks clk] period]
 puts $out [format "level %s build %s corner %s check %s period_ps %.1f" $level $build_dir $view_corner \
   [expr {$delay_path eq "max" ? "setup" : "hold"}] $period]
 
+# HOLD BUFFERS
+# The repair's hold buffers (named hold*) over the whole level
+set hold_total 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match hold* [lindex [split [$inst getName] /.] end]]} { incr hold_total }
+}
+puts $out "hold_buffers $hold_total"
+
+# HOLD BUFFERS ON SETUP PATHS
+# At SS every hold buffer must keep at least 30 ps of setup slack through
+# it, about one BUFx2's delay there: below that, the buffer sits on a
+# segment that a setup-critical path shares, and its delay belongs on the
+# hold-critical branch instead.
+if {$delay_path eq "max"} {
+  set hold_limit 30.0
+  set under 0
+  set lowest {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match hold* [lindex [split $name /.] end]]} continue
+    set output [get_pins -quiet $name/Y]
+    if {![llength $output]} continue
+    set slack [get_property [lindex $output 0] slack_max]
+    if {$lowest eq "" || $slack < $lowest} { set lowest $slack }
+    if {$slack < $hold_limit} {
+      incr under
+      puts $out [format "hold_on_setup %-40s setup_slack_ps %7.1f" $name $slack]
+    }
+  }
+  if {$lowest eq ""} { set lowest none }
+  puts $out [format "hold_rule limit_ps %.0f under %d lowest_setup_ps %s" $hold_limit $under $lowest]
+  puts $out "HOLD RULE [expr {$under ? {FAIL} : {PASS}}]"
+}
+
 # UNITS
 # The unit of a pin is its instance's name without the last part: the RTL's
 # hierarchy (u_tracker.u_solver) in a flat netlist, the instance path
@@ -119,7 +153,8 @@ proc flavour_of {master} {
 
 set listed 0
 set totals [dict create cells 0 SLVT 0 LVT 0 RVT 0 other 0 hold 0 hold_ps 0.0 paths_with_hold 0]
-foreach path [lrange $paths 0 99] {
+set worst_paths [find_timing_paths -path_delay $delay_path -group_path_count 100 -endpoint_path_count 1]
+foreach path $worst_paths {
   set points [lrange [get_property $path points] 0 end-1]
   set cells {}
   set hold 0
