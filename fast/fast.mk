@@ -22,7 +22,9 @@ FAST_PERIOD_PS := 870
 # SPEED-GRADE COPY
 # The low-power copy's RTL with every patch in fast/ applied in name order.
 # The design descriptions are the low-power levels' with their file lists
-# replaced, so their bench runs are the locked ones.
+# replaced, so their bench runs are the locked ones, and with the clock's
+# period at 0.870 ns: the sign-off command passes that period to every bench
+# run, and its power check wants the workload at the signed-off period.
 $(FAST)/tree.sum: $(LP)/tree.done FORCE
 	$(call stamp,$(shell find $(LP_TREE)/rtl -type f 2>/dev/null | sort) $(LP_ENGINE_DESIGN) $(LP_TOP_DESIGN) \
 	  $(FAST_PATCHES) scripts/lp_design.py)
@@ -35,8 +37,10 @@ $(FAST)/tree.done: $(FAST)/tree.sum
 	  echo "applying $$patch"; \
 	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(FAST_TREE) < $$patch || { echo "fast-tree: $$patch does not apply"; exit 1; }; \
 	done
-	python3 scripts/lp_design.py --design $(LP_ENGINE_DESIGN) --source $(LP_TREE)/rtl --copy $(FAST_TREE)/rtl --out $(FAST_ENGINE_DESIGN)
-	python3 scripts/lp_design.py --design $(LP_TOP_DESIGN) --source $(LP_TREE)/rtl --copy $(FAST_TREE)/rtl --out $(FAST_TOP_DESIGN)
+	python3 scripts/lp_design.py --design $(LP_ENGINE_DESIGN) --source $(LP_TREE)/rtl --copy $(FAST_TREE)/rtl --out $(FAST_ENGINE_DESIGN) \
+	  --period-ns 0.870
+	python3 scripts/lp_design.py --design $(LP_TOP_DESIGN) --source $(LP_TREE)/rtl --copy $(FAST_TREE)/rtl --out $(FAST_TOP_DESIGN) \
+	  --period-ns 0.870
 	cp $(FAST)/tree.sum $@
 
 .PHONY: fast-tree

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Design description of the low-power copy: another level's description with
-its file list moved into the copy. Everything else, the bench runs included,
-stays as it was."""
+"""Design description of a derived copy (the low-power or the speed-grade
+one): another level's description with its file list moved into the copy.
+Everything else, the bench runs included, stays as it was, but for the first
+clock's period where --period-ns gives one."""
 import argparse
 import json
 import os
@@ -12,6 +13,9 @@ parser.add_argument("--design", required=True, help="the description whose file 
 parser.add_argument("--source", required=True, help="source folder that the copy replaces, such as build/eco/tree/rtl")
 parser.add_argument("--copy", required=True, help="the copy of that folder, with the low-power patches")
 parser.add_argument("--out", required=True)
+parser.add_argument("--period-ns", type=float,
+                    help="period of the first clock, for a level signed off at another period: the sign-off "
+                         "command runs every bench run at it")
 args = parser.parse_args()
 
 design = json.load(open(args.design))
@@ -28,6 +32,9 @@ for path in design["files"]:
 if moved == 0:
     sys.exit(f"lp_design: no file of {args.design} lies in {source}")
 design["files"] = files
+if args.period_ns is not None:
+    design["clocks"][0]["period_ns"] = args.period_ns
+    design["clocks"][0]["target_ns"] = args.period_ns
 
 with open(args.out, "w") as out:
     json.dump(design, out, indent=2)
