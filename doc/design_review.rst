@@ -646,3 +646,163 @@ an inferred gate and 254 ps on the map's gate, whose enable is about 11
 cells deep) and SRAM input hold at FF (worst +21 ps, SRAM pins 0 to 18 ps
 after the registers' mean), all on the first routed layout with its own
 extraction, so estimates.
+
+Release 1.3: speed grade at 1.15 GHz
+------------------------------------
+
+The speed-grade plan (specification, section Speed grade at 1.15 GHz
+(release 1.3)) was reviewed in two passes. Rows S1 to S4 are the faults that
+the plan's first review found, worked on release 1.2's routed layouts timed
+at 870 ps. Rows R1 to R8 come from an independent review of the plan as
+written (a reviewer with no part in it), which worked the requested cases
+through the plan, the RTL and the timing surveys.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The correlator products, the solver's first product stage and the
+       look-ahead are all on the loop from template address to best
+       update, 14 cycles at 4 lanes, so three added levels make it 17
+       against the limit of 16. One level alone does not reach 870 ps on
+       release 1.2's netlist, whose ten worst endpoints lie at -47.6 to
+       -56.4 ps in at least three loop stages.
+     - serious
+     - No level is added. Release 1.2's netlist was built for 943 ps; the
+       same RTL synthesized for 870 ps at the high effort and laid out on
+       release 1.2's floorplan meets 870 ps with +22.6 ps in the engine,
+       +59.9 ps at the top and +22.6 ps flat. The loop stays 14 cycles, the
+       compare and select one cycle, and a third assertion (``step_follows``)
+       covers the loop's last two cycles (row R6).
+     - The tracker's three assertions in every bench run of the whole runs;
+       the timing surveys of both routed levels; flat timing
+   * - S2
+     - The worst path's launch and capture flops are on the tracker's gated
+       net, so balancing gated against free branches gains nothing there;
+       the leaves were said to differ by about 20 ps.
+     - serious
+     - Measured on release 1.2's engine: the two leaves arrive at 262.4 and
+       260.1 ps late and 220.1 and 218.8 ps early, so they differ by 2.3 ps.
+       The 43.6 ps between the report's launch (late) and capture (early)
+       is the early and late spread of one tree, of which the reconvergence
+       credit gives 22.9 ps back. The spread behind each gate is reported
+       at SS (tracker 12.0 ps in release 1.2, 24.2 ps in release 1.3, where
+       the tree builder spends skew on the data paths within its 25 ps
+       limit). A tree bounded to 12 ps of skew was tried: the tracker's
+       spread fell to 7.1 ps at the same setup slack, but SLVT rose to
+       33.5% of cells, over the 32% limit, and one hold buffer kept only
+       27.5 ps of setup slack, so the builder's tree stays.
+     - The timing surveys (spread per gated net at SS); the trial in the
+       run record
+   * - S3
+     - The top's worst path, ``out_ready`` to the merger's output register,
+       carries 119 ps of hold buffers, one on the port net that every
+       ``out_ready`` endpoint shares; moving the output register or
+       shortening the net recovers nothing.
+     - serious
+     - Hold buffers must keep 30 ps of setup slack through them, and the
+       timing survey fails a level where one does not (release 1.2's engine
+       and top at 870 ps fail it, with 7 and 9 such buffers). The top
+       repaired at 870 ps meets setup by +59.9 ps; its worst paths, from
+       ``out_ready`` to the spare entry, carry two hold buffers (63 ps),
+       and its lowest setup slack through any hold buffer is +59.9 ps. The
+       merger's registers are balanced with the east column to the
+       engines' mean; the output register's clock arrival against the top
+       registers' mean is in the run record.
+     - The timing surveys of both levels (the hold buffers on the 100
+       worst setup paths, before and after); the top's whole run
+   * - S4
+     - The block goal binds: with every engine at 36.8 mW the block is
+       8 x 36.8 + 8.6 = 303.0 mW, so the cost of speed has 2.3 mW per
+       engine and 0.8 mW at the top's own cells.
+     - minor
+     - The budget is in the plan. The measured engine and block power at
+       870 ps are in the run record against it.
+     - The power checks of both whole runs
+   * - R1
+     - Only the engine was shown to close: release 1.2's top fails at
+       870 ps on 22 endpoints, and the top must be balanced again to the
+       new engines' earlier registers.
+     - serious
+     - The top was synthesized for 870 ps and laid out with the speed-grade
+       engines' views, balanced to their mean (west column -4.4 ps, east
+       +8.1 ps by the clock stage's estimate): setup +59.9 ps, hold
+       +14.4 ps, flat +22.6 and +9.4 ps.
+     - The top's timing survey and whole run; flat timing
+   * - R2
+     - The hold rule had no figure and could not fail: setup-critical was
+       not defined, and the count covered only the 100 worst paths.
+     - serious
+     - A hold buffer is on a setup-critical segment when its setup slack at
+       SS is under 30 ps. The survey lists every hold buffer under that and
+       fails the level (``make csu_engine_fast-survey``,
+       ``balaton_csu_fast-survey``).
+     - The survey, seen to fail on release 1.2's engine and top at 870 ps
+       and on release 1.2's engine at 943 ps (two buffers at 16.6 ps),
+       and to pass on both speed-grade levels
+   * - R3
+     - The plan said that no stage holds slack and left failing groups out
+       of its counts.
+     - minor
+     - The plan gives every failing unit and names the two registers that
+       hold slack ahead of failing stages.
+     - The worst slack of every register group in the run record
+   * - R4
+     - The trial's area was smaller only at synthesis.
+     - minor
+     - Both figures are given: 8,713.9 against 8,768.7 um2 synthesized,
+       9,893 against 9,852 um2 routed.
+     - The synthesis and final logs
+   * - R5
+     - The spread behind each gate had no limit, and the SRAM pin
+       latencies of the speed-grade engine were not measured.
+     - minor
+     - The tree builder's 25 ps skew limit bounds the spread, and the plan
+       says so. The views stage records the SRAM pin latencies against the
+       registers' mean at SS, TT and FF.
+     - The surveys; the views stage's SRAM latency files
+   * - R6
+     - The loop assertion checks only the twelve cycles from the address
+       stage to the compare stage. A mutant that delays the step end by a
+       register (a 15-cycle loop) passes every record of the bench and both
+       assertions.
+     - minor
+     - ``fast/0001-tracker-step-follows-assertion.patch`` adds
+       ``step_follows``: one cycle after the last hypothesis of a step
+       leaves the compare stage, its track offers the next step or is done.
+       The synthesized netlists are unchanged by it.
+     - The assertion in every bench run; seen to fail 141 times on that
+       mutant in the bench run ``test=small`` (engine cycles 157 to 159),
+       where the records passed
+   * - R7
+     - In the power arithmetic 17.69 x 1.084 is 19.18 mW, not 19.17, and
+       the 17.69 mW holds the SRAM models' 4.01 mW; the cost of speed was
+       not measured.
+     - minor
+     - The plan is corrected, and the measured breakdown at 870 ps is in
+       the run record.
+     - The power checks of both whole runs
+   * - R8
+     - The SLVT share of the top at 870 ps was not known, and the engine's
+       29.6% lies close to the limit.
+     - minor
+     - Both shares are measured on the routed databases: engine 29.6%, top
+       4.1%.
+     - The Vt mix checks of both speed-grade layouts
+
+The cases worked that held: a best update in the last cycle of the loop
+(the loop is 14 cycles with no stall between address and compare), a third
+hypothesis in flight (the look-ahead holds the references for the best and
+for the two hypotheses ahead, and no stage is added), reset in mid-search
+(every valid, phase and best register is reset, and nothing depends on the
+period), scan shift and the first functional cycle (every gate opens through
+``scan_en``, and a reset follows every scan test, which the plan now says),
+the ``cycles`` field at its bound (unchanged, at most 320 of 511), and hold
+at FF behind the new SLVT cells (worst +13.6 ps in the speed-grade engine,
+17 of the 113 cells of the 100 worst hold paths SLVT).

@@ -17,8 +17,31 @@ commit 5b7f8af, with the locked files beside it and an empty build folder.
 It rebuilt both low-power levels to GDS from the committed files, ran the
 whole run of each level under the release bars and every project check, and
 ended with status 0 after 94 min 56 s. Its layouts, views and GDS are byte
-for byte those of the record runs (``runs/lp_power.rst``). Later commits
-change documents, the run records and the README's table script.
+for byte those of the record runs (``runs/lp_power.rst``).
+
+Later commits change more than documents. Between 5b7f8af and 69618e0,
+``git diff --stat`` lists the README, this note, the integration notes, the
+specification, the run records (``runs/lp_power.rst``,
+``runs/release_1.0.rst``, ``runs/runs.csv``), ``scripts/release_table.py``,
+and four files of the build: commit 16f450d wrote the layout-check rules of
+``compact.mk`` and ``lp/lp.mk`` as one template, the hand-off targets of
+``handoff.mk`` as another, and made ``flow/csu_engine/views.tcl`` read the
+register arrivals once. The last commit whose tree was rebuilt and signed
+off as a whole is 69618e0: ``make signoff`` on a clean checkout, with the
+locked files beside it and an empty build folder, ended with status 0 after
+69 min, SIGNOFF PASS under the release bars at both low-power levels (29
+and 30 checks passed), every project check passing and the figures of this
+note. Between 69618e0 and 8553c96, ``git diff --stat`` lists the Makefile
+(``make signoff`` now builds release 1.3 and ``make signoff-1.2`` this
+release), the three functional and shift constraints files (the period is
+read from ``CSU_PERIOD_PS``, 943 ps unless it is set), ``handoff.mk``,
+``scripts/lp_design.py``, ``tools/synth.tcl`` (an effort setting that this
+release leaves unset), ``tools/README.rst``, the outline note and the
+specification, and release 1.3's own files (``fast/``, its settings, sign-off
+configurations, locked limits and ``scripts/timing_survey.tcl``). This
+release's layouts rebuilt from a clean checkout of 8553c96 in a scratch
+folder (synthesis to GDS and views of both levels) are byte for byte those
+of the release build (``runs/fast.rst``).
 
 What 1.2 contains
 -----------------

@@ -971,50 +971,71 @@ Where the time goes
 
 Release 1.2's routed engine, timed at 870 ps in the flow's setup (SS, its
 extracted parasitics), fails on 405 endpoints by 7.98 ns in all, the worst by
-56.4 ps; 405 endpoints also lay within 73 ps of the limit at 943 ps. They
-spread over every arithmetic stage of the loop: the solver's first product
-stage (218 endpoints in ``u_solver``, with its cross term and third stage),
-the look-ahead products (81 in ``u_tracker``), the correlator's products (36),
-and outside the loop the result unit's shared multiplier (47) and the
-projection's square (23). No stage holds slack to take logic from another:
-synthesis built every stage just to 943 ps. Release 1.2's top fails at 870 ps
-on 22 endpoints, the worst by 7.9 ps, all from ``out_ready`` to the merger's
-output register (``runs/fast.rst``).
+56.4 ps; 405 endpoints also lay within 73 ps of the limit at 943 ps. By unit,
+218 lie in ``u_solver`` (every product stage, the cross term, the weights and
+the numerator), 81 in the tracker's own stages (the look-ahead products and
+compare, and the address stage), 36 in the correlator's products, 47 in the
+result unit (its shared multiplier, the choice and the cut) and 23 in the
+projection (its square and sums). A few registers ahead of failing stages
+hold slack (the lag shifter's, 145 ps ahead of the cross term's quarters, and
+the correlator's operand register, 100 ps ahead of its products), but each
+stands behind one shift or select, while the failing stages are whole
+multipliers and adders that synthesis built just to 943 ps. Release 1.2's top
+fails at 870 ps on 22 endpoints, the worst by 7.9 ps, all from ``out_ready``
+to the merger's output register (``runs/fast.rst``).
 
 Register levels
 ~~~~~~~~~~~~~~~
 
 No register level is added and none is moved. The same RTL synthesized for
 870 ps (with the high search effort) and laid out on release 1.2's floorplan
-and settings meets 870 ps with about 23 ps of setup slack in the engine, in
-less cell area than release 1.2's (``runs/fast.rst``), so an added level
-would cost loop cycles, flops and their clock power for no timing that the
-release needs. The loop from template address to best update stays 14
+and settings meets 870 ps with about 23 ps of setup slack in the engine and
+60 ps at the top (``runs/fast.rst``), so an added level would cost loop
+cycles, flops and their clock power for no timing that the release needs. The loop from template address to best update stays 14
 cycles of the limit of 16, the best-residual compare and select stays in one
 cycle, and both assertions in ``csu_tracker`` hold in every bench run as
 before. The ``cycles`` field of every record is therefore release 1.2's, and
 the bench's cluster interval and engine cycles are unchanged; only the
-period shortens. ``fast/`` holds no patch, and the speed-grade copy is the
-low-power RTL.
+period shortens. The one patch in ``fast/`` adds a third assertion to
+``csu_tracker``: one cycle after the last hypothesis of a step leaves the
+compare stage, its track offers the next step or is done. The loop assertion
+checks the twelve cycles from the address stage to the compare stage, and
+this one the rest, so a loop that grows past 14 cycles fails a bench run.
+No register or logic changes, and the synthesized netlists are release
+1.2's RTL's.
+
+Reset and scan
+~~~~~~~~~~~~~~
+
+Reset and scan are release 1.2's, as no register is added. Every gate opens
+through ``scan_en`` in scan shift, and a reset follows every scan test:
+``rst_n`` is asserted before ``scan_en`` falls, because the fall of
+``scan_en`` is timed only in shift mode (10 ns), not at 870 ps.
 
 Clock tree
 ~~~~~~~~~~
 
 The tree is release 1.2's: a node for every gate, a tree for each gated net,
 each SRAM's gate one level above release 1.1's feed with its buffer at the
-SRAM's pin edge, and 60 ps of slew at SS and TT at every tree pin. The leaves
-of each gated net are balanced by the tree builder; the spread of register
-clock arrivals behind each gate is recorded at SS for the routed engine, and
-the top registers are balanced to the new engines' mean insertion.
+SRAM's pin edge, and 60 ps of slew at SS and TT at every tree pin. The tree
+builder balances every gated net against the whole tree within its skew
+limit of 25 ps, and may spend that skew on the data paths. The spread of
+register clock arrivals behind each gate is recorded at SS for each routed
+level, the SRAM clock pins' latencies against the registers' mean at SS, TT
+and FF, and the top registers are balanced to the new engines' mean
+insertion.
 
 Hold repair
 ~~~~~~~~~~~
 
 Hold delay belongs on the branches of the hold-critical endpoints alone,
-never on a net segment that a setup-critical path shares. The timing survey
-(``scripts/timing_survey.tcl``) counts the hold buffers on the 100 worst
-setup paths of each routed level, with their delay, and the run record gives
-that count before and after.
+never on a net segment that a setup-critical path shares. We take a hold
+buffer to be on such a segment when the setup slack through it at SS is
+under 30 ps, about one BUFx2's delay there, since that buffer is the first
+one that would limit the period. The timing survey
+(``scripts/timing_survey.tcl``) lists every such buffer and fails the level
+where one exists, and it counts the hold buffers on the 100 worst setup
+paths, with their delay, before and after.
 
 Threshold flavours
 ~~~~~~~~~~~~~~~~~~
@@ -1031,8 +1052,9 @@ SRAM estimates are full-rate figures at 943 ps, so at 870 ps they scale by
 943/870 = 1.084, to 4.34 mW per 256x64 and 2.17 mW per 128x64: 15.19 mW per
 engine against 14.00. The goals keep release 1.2's energy per cycle: at most
 36.8 mW per engine and 303 mW for the block. From release 1.2's measured
-breakdown, its 17.69 mW of engine cells become 19.17 mW at 870 ps, so an
-engine draws about 34.4 mW before the cost of speed (SLVT leakage, upsizing,
+breakdown, its 17.69 mW of engine cells (the SRAM models' 4.01 mW included)
+become 19.18 mW at 870 ps, so an engine draws about 34.4 mW before the cost
+of speed (SLVT leakage, upsizing,
 new flops and their clock); the top's own cells become 7.93 x 1.084 = 8.6 mW.
 With every engine at 36.8 mW the block would be 8 x 36.8 + 8.6 = 303.0 mW, so
 the block goal binds: the cost of speed is budgeted at 2.3 mW per engine and

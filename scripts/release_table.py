@@ -171,6 +171,8 @@ def rows(old, new):
 
     table = [
         ('Verdict, engine', 'SIGNOFF PASS', both(lambda build: verdict(build.engine)), 'engine'),
+        ('Clock period, SS (func)', 'releases 1.0 to 1.2: 943 ps; 1.3: 870 ps',
+         level('engine', 'period_ns', '{:.0f} ps', 1000), 'engine'),
         ('Engine setup slack, SS (func)', '>= 0', level('engine', 'setup_slack_func_SS_ns', '{:+.1f} ps', 1000), 'engine'),
         ('Engine hold slack, FF (func)', '>= 0', level('engine', 'hold_slack_func_FF_ns', '{:+.1f} ps', 1000), 'engine'),
         ('Engine static IR drop, VDD and VSS', '<= 0.5%', both(lambda build: ir(build.engine)), 'engine'),
@@ -180,9 +182,9 @@ def rows(old, new):
         ('Engine clock slew at registers, TT', '<= 60 ps', level('engine', 'clock_slew_ps', '{:.1f} ps'), 'engine'),
         ('Engine clock skew, SS', 'reported', level('engine', 'clock_skew_ns', '{:.1f} ps', 1000), 'engine'),
         ('Engine insertion delay from the clk pin, SS', 'reported', level('engine', 'clock_latency_ns', '{:.1f} ps', 1000), 'engine'),
-        ('Engine power, TT (estimate)', 'release 1.2: <= 34.0 mW', level('engine', 'power_mw', '{:.2f} mW'), 'engine'),
-        ('Engine pins against release 1.1', 'release 1.2: equal', both(pins), 'checks'),
-        ('SRAMs clocked through their own gates, gate test enables on scan_en', 'release 1.2: every one',
+        ('Engine power, TT (estimate)', '1.2: <= 34.0 mW; 1.3: <= 36.8 mW', level('engine', 'power_mw', '{:.2f} mW'), 'engine'),
+        ('Engine pins against release 1.1', 'releases 1.2 and 1.3: equal', both(pins), 'checks'),
+        ('SRAMs clocked through their own gates, gate test enables on scan_en', 'releases 1.2 and 1.3: every one',
          both(gates), 'checks'),
         ('Engine SLVT share', '<= 32% of cells', slvt('engine_dir'), 'checks'),
         ('Engine mutants caught, all and control', '>= 85% and >= 70%', mutants('engine', '{:.1f}%'), 'engine'),
@@ -196,7 +198,7 @@ def rows(old, new):
         ('Plain channels (vertical and row), widest', '<= 10 um', both(channels), 'checks'),
         ('Top SLVT share', '<= 32% of cells', slvt('top_dir'), 'checks'),
         ('Top clock slew at registers, TT', '<= 60 ps', level('top', 'clock_slew_ps', '{:.1f} ps'), 'top'),
-        ('Top power, TT (estimate)', 'release 1.2: <= 280 mW', level('top', 'power_mw', '{:.1f} mW'), 'top'),
+        ('Top power, TT (estimate)', '1.2: <= 280 mW; 1.3: <= 303 mW', level('top', 'power_mw', '{:.1f} mW'), 'top'),
         ('Top mutants caught, all and control', '>= 85% and >= 70%', mutants('top', '{:.0f}%'), 'top'),
         ('Flat timing, both levels, both modes', '>= 0', both(flat), 'checks'),
         ('Clock slew at every tree pin, TT (flat)', '<= 60 ps', both(slew, 'TT'), 'checks'),
@@ -220,6 +222,8 @@ RELEASES = {
             'compact/balaton_csu', 'compact/csu_engine', 'checks_eco'),
     '1.2': ('csu_engine_lp', 'balaton_csu_lp', 'checks_lp', 'lp/csu_engine', 'lp/balaton_csu', 'lp/csu_engine',
             'checks_lp'),
+    '1.3': ('csu_engine_fast', 'balaton_csu_fast', 'checks_fast', 'fast/csu_engine', 'fast/balaton_csu',
+            'fast/csu_engine', 'checks_fast'),
 }
 
 

@@ -253,7 +253,9 @@ foreach gate [lsort [dict keys $leaves]] {
   set values [dict get $leaves $gate]
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
-  puts $out [format "gated_net %-48s registers %5d min_ps %6.1f max_ps %6.1f spread_ps %5.1f" $gate [llength $values] $low $high [expr {$high - $low}]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $out [format "gated_net %-48s registers %5d min_ps %6.1f mean_ps %6.1f max_ps %6.1f spread_ps %5.1f" $gate \
+    [llength $values] $low $mean $high [expr {$high - $low}]]
 }
 
 # PORT, SRAM AND BOUNDARY PATHS
