@@ -388,7 +388,9 @@ at 65,536. For a malformed packet, module and origin are taken from bits 59:31
 of its header beat whatever the type. Cycles, x_split and y_split are set for
 status hits and flagged, and are 0 for every other status. They are also 0
 for a flagged cluster that was not searched because all its charge was at
-full scale.
+full scale. Every release gives the same cycles for the same cluster: the
+speed grade of release 1.3 (870 ps) adds no register level, so its field is
+release 1.2's, by 0 cycles.
 
 .. list-table::
    :header-rows: 1

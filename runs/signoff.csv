@@ -119,6 +119,22 @@ csu_engine_eco,setup_slack_ns,0.035172
 csu_engine_eco,synth_cells,46539
 csu_engine_eco,timed_endpoints,39868
 csu_engine_eco,wire_length_um,269982
+csu_engine_fast,bench_cluster_interval,13.79
+csu_engine_fast,bench_engine_cycles,157
+csu_engine_fast,bench_lanes,4
+csu_engine_fast,cell_area_um2,7371.17
+csu_engine_fast,core_area_um2,13674.4
+csu_engine_fast,die_area_um2,14184.4
+csu_engine_fast,engine_cycles_lane_product,628
+csu_engine_fast,excepted_endpoints,0
+csu_engine_fast,exceptions,1
+csu_engine_fast,hold_slack_ns,0.013106
+csu_engine_fast,period_ns,0.87
+csu_engine_fast,power_mw,34.611
+csu_engine_fast,setup_slack_ns,0.026478
+csu_engine_fast,synth_cells,41829
+csu_engine_fast,timed_endpoints,40154
+csu_engine_fast,wire_length_um,249399
 csu_engine_lp,bench_cluster_interval,13.79
 csu_engine_lp,bench_engine_cycles,157
 csu_engine_lp,bench_lanes,4

@@ -127,7 +127,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # estimates). The engines' timing views carry no power, so the figure is
 # given here; make balaton_csu_fast-engine-power fails where it differs from
 # the engine's run in the same build.
-macro_mw.csu_engine = 31.695
+macro_mw.csu_engine = 34.611
 # VDD, 84 bumps
 sources.VDD = [
   ["M9", 16.000, 12.000], ["M9", 16.000, 16.000], ["M9", 16.000, 20.000], ["M9", 16.000, 24.000], ["M9", 16.000, 28.000], ["M9", 24.000, 12.000], ["M9", 24.000, 16.000], ["M9", 24.000, 20.000], ["M9", 24.000, 24.000], ["M9", 24.000, 28.000],
