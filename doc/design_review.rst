@@ -712,9 +712,10 @@ through the plan, the RTL and the timing surveys.
        repaired at 870 ps meets setup by +59.9 ps; its worst paths, from
        ``out_ready`` to the spare entry, carry two hold buffers (63 ps),
        and its lowest setup slack through any hold buffer is +59.9 ps. The
-       merger's registers are balanced with the east column to the
-       engines' mean; the output register's clock arrival against the top
-       registers' mean is in the run record.
+       output register and its spare entry are clocked 1.3 to 4.4 ps after
+       the top registers' mean at SS (release 1.2: -0.2 to +3.9 ps, not
+       26 ps before it; the report's capture is the early arrival, the port
+       reference the late one), so no skew is kept on purpose.
      - The timing surveys of both levels (the hold buffers on the 100
        worst setup paths, before and after); the top's whole run
    * - S4

@@ -153,7 +153,7 @@ Both routed with no violation and no antenna fault.
      - +12.3 ps
      - +13.6 ps
      - +11.6 ps
-     - +14.4 ps (flow)
+     - +14.1 ps
    * - Endpoints within 73 ps
      - 930
      - 528
@@ -206,7 +206,11 @@ The top's balance put the west column at -4.4 ps and the east column at
 +8.1 ps against the engines' mean of 526.7 ps (clock stage estimate; 525.7
 and 539.0 ps measured after the tree against 527.6 ps). Its worst paths run
 from ``out_ready`` to the spare entry, +59.9 ps with two hold buffers
-(63 ps); to the output register the paths keep more.
+(63 ps); to the output register the paths keep +66.8 ps and more. The
+output register and the spare entry are clocked at 542.0 to 545.1 ps late
+at SS, 1.3 to 4.4 ps after the top registers' mean of 540.7 ps (release 1.2:
+552.7 to 556.8 ps against 552.9 ps). Hold at FF is +14.1 ps, and none of the
+100 worst hold paths carries a hold buffer.
 
 Balanced trees (failed)
 -----------------------

@@ -53,6 +53,24 @@ balaton_csu_eco,setup_slack_ns,0.039819
 balaton_csu_eco,synth_cells,11924
 balaton_csu_eco,timed_endpoints,19135
 balaton_csu_eco,wire_length_um,405895
+balaton_csu_fast,bench_cluster_interval,13.79
+balaton_csu_fast,bench_engine_cycles,157
+balaton_csu_fast,bench_lanes,4
+balaton_csu_fast,cell_area_um2,2814.65
+balaton_csu_fast,cluster_interval_lane_product,55.16
+balaton_csu_fast,core_area_um2,133320
+balaton_csu_fast,die_area_um2,135034
+balaton_csu_fast,engine_cycles_lane_product,628
+balaton_csu_fast,excepted_endpoints,4
+balaton_csu_fast,exceptions,5
+balaton_csu_fast,hold_slack_ns,0.013597
+balaton_csu_fast,max_delays_ns,0.87
+balaton_csu_fast,period_ns,0.87
+balaton_csu_fast,power_mw,285.409
+balaton_csu_fast,setup_slack_ns,0.058674
+balaton_csu_fast,synth_cells,11931
+balaton_csu_fast,timed_endpoints,19135
+balaton_csu_fast,wire_length_um,397923
 balaton_csu_lp,bench_cluster_interval,13.79
 balaton_csu_lp,bench_engine_cycles,157
 balaton_csu_lp,bench_lanes,4
