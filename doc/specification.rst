@@ -991,18 +991,19 @@ No register level is added and none is moved. The same RTL synthesized for
 870 ps (with the high search effort) and laid out on release 1.2's floorplan
 and settings meets 870 ps with about 23 ps of setup slack in the engine and
 60 ps at the top (``runs/fast.rst``), so an added level would cost loop
-cycles, flops and their clock power for no timing that the release needs. The loop from template address to best update stays 14
-cycles of the limit of 16, the best-residual compare and select stays in one
-cycle, and both assertions in ``csu_tracker`` hold in every bench run as
-before. The ``cycles`` field of every record is therefore release 1.2's, and
+cycles, flops and their clock power for no timing that the release needs.
+The loop from template address to best update stays 14 cycles of the limit
+of 16, the best-residual compare and select stays in one
+cycle, and the loop and compare assertions in ``csu_tracker`` hold in
+every bench run as before. The ``cycles`` field of every record is therefore release 1.2's, and
 the bench's cluster interval and engine cycles are unchanged; only the
 period shortens. The one patch in ``fast/`` adds a third assertion to
 ``csu_tracker``: one cycle after the last hypothesis of a step leaves the
 compare stage, its track offers the next step or is done. The loop assertion
 checks the twelve cycles from the address stage to the compare stage, and
 this one the rest, so a loop that grows past 14 cycles fails a bench run.
-No register or logic changes, and the synthesized netlists are release
-1.2's RTL's.
+No register or logic changes, and synthesis gives the same netlists with
+it as without it.
 
 Reset and scan
 ~~~~~~~~~~~~~~

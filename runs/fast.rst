@@ -258,6 +258,85 @@ and of both layout netlists (1,782 of 1,790 cycles checked), scan shift in
 slew (worst 57.2 ps at SS, 48.6 ps at TT and 45.6 ps at FF, at the clock
 input of ``u_tmpl_a``'s SRAM gate), and the mutant proofs.
 
+Record runs
+-----------
+
+Plain whole runs with ``--record``, from the build above (each its own
+``--out``), the top's after the engine's:
+
+.. code-block:: text
+
+   SIGNOFF PASS csu_engine_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   power_mw=34.611 period_ns=0.87 setup_slack_ns=0.026478 hold_slack_ns=0.013106
+   SIGNOFF PASS balaton_csu_fast: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   power_mw=285.41 period_ns=0.87 setup_slack_ns=0.058674 hold_slack_ns=0.013597
+
+The engine's figure went into the top's configuration (34.611 mW; ``make
+balaton_csu_fast-engine-power``: difference 0.0000 mW). IR drop: engine
+0.23% and 0.24%, top grid 0.77% and 1.16%. Clock slew at the registers at
+TT: engine 27.3 ps, top 23.3 ps. Mutants: engine 93.3% and 85% (the draw
+and outcomes of release 1.2, survivors 8, 19, 97, 102, 105), top 100% and
+90% (survivors 93 and 94).
+
+Power by class at TT, at each release's period (``scripts/power_breakdown.py``
+on the whole runs; estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (mW)
+     - Release 1.2 engine, 943 ps
+     - Release 1.3 engine, 870 ps
+     - Release 1.2 top's cells
+     - Release 1.3 top's cells
+   * - SRAM models
+     - 4.01
+     - 4.29
+     - none
+     - none
+   * - SRAM estimates
+     - 14.00
+     - 15.19
+     - none
+     - none
+   * - Flops
+     - 6.28
+     - 6.98
+     - 4.62
+     - 4.98
+   * - Clock tree
+     - 2.58
+     - 2.67
+     - 2.26
+     - 2.40
+   * - Gates
+     - 0.04
+     - 0.05
+     - none
+     - none
+   * - Other logic
+     - 4.78
+     - 5.43
+     - 1.04
+     - 1.14
+   * - Total
+     - 31.69
+     - 34.61
+     - 7.93
+     - 8.52
+   * - Leakage, inside the above
+     - 0.68
+     - 0.73
+     - 0.05
+     - 0.04
+
+The engine's cells draw 19.42 mW against release 1.2's 17.69 mW scaled to
+870 ps (19.18 mW), so the speed grade costs 0.24 mW per engine of the
+2.3 mW budgeted; the top's cells draw 8.52 mW against 8.60 mW scaled. The
+block is 8 x 34.611 + 8.52 = 285.41 mW, 17.6 mW under its goal. The flops
+behind a gate are release 1.2's (7,139 of 7,827), and the gates open as
+often (tracker 83.2%, SRAM gates 34.8, 34.8, 33.4 and 18.3%).
+
 Release 1.2 rebuilt
 -------------------
 

@@ -57,3 +57,13 @@ lp_engine_signoff_record,csu_engine_lp,signoff,26.9,0,12.6,0,0,7329.5,lp_power.r
 lp_top_signoff_record,balaton_csu_lp,signoff,70.1,0,11.6,0,0,2825.2,lp_power.rst
 release_1.2_csu_engine_lp,csu_engine_lp,signoff,26.9,0,12.6,0,0,7329.5,lp_power.rst
 release_1.2_balaton_csu_lp,balaton_csu_lp,signoff,70.1,0,11.6,0,0,2825.2,lp_power.rst
+fast_before_engine_870,csu_engine_lp,final,-56.4,-7981.8,12.3,,0,,fast.rst
+fast_before_top_870,balaton_csu_lp,final,-7.9,-88.6,11.6,,0,,fast.rst
+fast_trial_engine_medium,csu_engine_fast,final,19.4,0,13.4,,0,10020,fast.rst
+fast_trial_engine_high,csu_engine_fast,final,22.6,0,13.6,,0,9893,fast.rst
+fast_trial_engine_skew12,csu_engine_fast,final,22.7,0,13.2,,0,9898,fast.rst
+fast_trial_power_workload_943,csu_engine_fast,power,,,,,,,fast.rst
+fast_engine_record_disk_full,csu_engine_fast,signoff,26.5,0,13.1,0,0,7371.2,fast.rst
+fast_engine_signoff_record,csu_engine_fast,signoff,26.5,0,13.1,0,0,7371.2,fast.rst
+fast_top_signoff_record,balaton_csu_fast,signoff,58.7,0,13.6,0,0,2814.7,fast.rst
+release_1.2_rebuilt_8553c96,csu_engine_lp,layout,,,,,,,fast.rst

@@ -1,14 +1,7 @@
-# TIMING SURVEY OF A ROUTED LAYOUT
-# SURVEY_LEVEL (csu_engine or balaton_csu) names the level, whose flow setup
-# (with FLOW_BUILD and FLOW_SETTINGS) names its build folder and views;
-# SURVEY_OUT is the report. The period is the constraints' (CSU_PERIOD_PS).
-# One corner a session: SS for setup, or FF (SURVEY_CORNER) for hold.
-# It reads final.odb and final.spef of the build folder and reports:
-#   WNS and TNS over endpoints, endpoints by unit and by slack band,
-#   the 100 worst setup paths with their logic depth, threshold flavours,
-#   hold buffers and the clock arrivals at both ends,
-#   the leaf arrivals behind every clock gate (spread per gated net),
-#   the worst port, SRAM and register-to-register paths.
+# SURVEY_LEVEL is csu_engine or balaton_csu, and its flow setup (with
+# FLOW_BUILD and FLOW_SETTINGS) gives the build folder; SURVEY_OUT is the
+# report. SURVEY_CORNER FF times hold, else SS times setup. The period is
+# the constraints' (CSU_PERIOD_PS).
 foreach name {SURVEY_LEVEL SURVEY_OUT} {
   if {![info exists ::env($name)]} {
     puts "FAIL $name is not set"
