@@ -217,6 +217,77 @@ engine, against 60 ps at SS and TT. These figures of release 1.2 come from ``mak
 of commit 5b7f8af, which is release 1.2 (the note Balaton-CSU release 1.2),
 and its ``make handoff-lp``.
 
+Release 1.3
+-----------
+
+``make handoff-fast`` builds the same set of views of release 1.3 into
+``build/handoff_fast/``, with the constraints copied at 870 ps (the period
+stands in them as ``csu_period``) and the port budgets read at that period.
+Release 1.3 runs the clock at 870 ps (1.15 GHz) at SS and is otherwise a
+drop-in for releases 1.1 and 1.2: the block and engine outlines, every
+port's edge, layer and place, and the top's port budgets (380 ps on
+``in_*``, 470 ps on ``out_*``) are theirs. Each engine port keeps 60% of the
+period outside, now 522 ps. ``make csu_engine_fast-pins`` compares the
+speed-grade engine's abstract with release 1.1's table: 153 pins, no
+difference. Records are word for word release 1.2's, the ``cycles`` field
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Clock period at SS
+     - 943 ps
+     - 870 ps
+   * - Engine power at TT on the workload (estimate)
+     - 31.69 mW
+     - 34.61 mW
+   * - Block power at TT on the workload (estimate)
+     - 261.49 mW
+     - 285.41 mW
+   * - Engine static IR drop, VDD and VSS
+     - 0.22% and 0.21%
+     - 0.23% and 0.24%
+   * - Top static IR drop, bumps to engine pins, VDD and VSS
+     - 0.71% and 1.07%
+     - 0.77% and 1.16%
+   * - Engines' mean register insertion from the clk pin, SS
+     - 253.07 ps
+     - 236.58 ps
+   * - Engine clock pins reached in the routed top, SS
+     - 289.7 to 293.1 ps
+     - 286.4 to 287.3 ps
+
+The speed-grade engine's tree is shallower than release 1.2's (its
+registers' mean insertion fell by 16.5 ps at SS), and the top's registers
+are balanced to the new mean. Flat timing of the speed-grade layouts
+(``make flat-timing-fast``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top registers, least, mean and most (ps)
+     - Engine registers, least to most (ps)
+     - Engine means (ps)
+   * - SS
+     - 530.9, 540.7, 545.6
+     - 523.1 to 562.7
+     - 533.5 to 538.0
+   * - FF
+     - 324.4, 329.0, 332.4
+     - 317.4 to 346.0
+     - 325.8 to 329.6
+
+Flat setup at SS is +22.6 ps and flat hold at FF +9.4 ps, in both modes.
+The worst clock slew at a tree pin is 57.2 ps at SS, 48.6 ps at TT and
+45.6 ps at FF, at the clock input of ``u_tmpl_a``'s SRAM gate in each
+engine, against 60 ps at SS and TT. These figures of release 1.3 come from
+``make signoff`` on a clean checkout of commit e27e273, which is release
+1.3 (the note Balaton-CSU release 1.3), and its ``make handoff-fast``.
+
 
 Pins
 ----

@@ -337,6 +337,28 @@ block is 8 x 34.611 + 8.52 = 285.41 mW, 17.6 mW under its goal. The flops
 behind a gate are release 1.2's (7,139 of 7,827), and the gates open as
 often (tracker 83.2%, SRAM gates 34.8, 34.8, 33.4 and 18.3%).
 
+Release run
+-----------
+
+``make signoff`` on a clean checkout of e27e273 at a folder beside the
+locked files, in an empty build folder: exit 0 after 5,822 s (97 min).
+
+.. code-block:: text
+
+   SIGNOFF PASS csu_engine_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   ENGINE POWER csu_engine: 34.611 mW in signoff/balaton_csu_fast.toml, 34.6110 mW measured ... PASS
+   SIGNOFF PASS balaton_csu_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   make signoff: no level or check failed (each level's verdict ends its run's log)
+
+Every project check passed (the same lines as above: equivalence, pins,
+both surveys' hold rule, floorplan, scan and clock gate checks, four-state
+runs, scan shift in 7,829 cycles, flat timing, clock slew, proofs). Both
+levels' synthesis netlists, final DEF, netlist, SPEF and GDS and the
+engine's abstract, Liberty views and clock file are byte for byte those of
+the record build. ``make handoff-fast handoff-fast-check`` in the same build
+folder built and read back the 27 hand-off files; their constraints read
+``set csu_period 870`` and the engine's port budgets 522 ps.
+
 Release 1.2 rebuilt
 -------------------
 

@@ -67,3 +67,5 @@ fast_engine_record_disk_full,csu_engine_fast,signoff,26.5,0,13.1,0,0,7371.2,fast
 fast_engine_signoff_record,csu_engine_fast,signoff,26.5,0,13.1,0,0,7371.2,fast.rst
 fast_top_signoff_record,balaton_csu_fast,signoff,58.7,0,13.6,0,0,2814.7,fast.rst
 release_1.2_rebuilt_8553c96,csu_engine_lp,layout,,,,,,,fast.rst
+release_1.3_csu_engine_fast,csu_engine_fast,signoff,26.5,0,13.1,0,0,7371.2,fast.rst
+release_1.3_balaton_csu_fast,balaton_csu_fast,signoff,58.7,0,13.6,0,0,2814.7,fast.rst
