@@ -33,7 +33,10 @@ commit 5aba12e, during the work on release 1.1, and stopped the same way
 (``OPEN  frozen  0 of 1 items passed, 5 s``). It was made again with
 sign-off 1.6d on the working build of commit 1fb84d7, after release 1.2's
 release run, and stopped the same way (``OPEN  frozen  0 of 1 items passed,
-9 s``, "frozen.start is the final layout itself").
+9 s``, "frozen.start is the final layout itself"). After release 1.3's
+release run it was made once more with sign-off 1.6d on the working build of
+commit 8ebcbe7, with the same stop (``OPEN  frozen  0 of 1 items passed,
+9 s``).
 
 First release call, commit 1fbe435 (failed)
 --------------------------------------------

@@ -69,3 +69,4 @@ fast_top_signoff_record,balaton_csu_fast,signoff,58.7,0,13.6,0,0,2814.7,fast.rst
 release_1.2_rebuilt_8553c96,csu_engine_lp,layout,,,,,,,fast.rst
 release_1.3_csu_engine_fast,csu_engine_fast,signoff,26.5,0,13.1,0,0,7371.2,fast.rst
 release_1.3_balaton_csu_fast,balaton_csu_fast,signoff,58.7,0,13.6,0,0,2814.7,fast.rst
+release_1.0_frozen_retry_1.3,balaton_csu_eco,frozen,,,,,,,release_1.0.rst
