@@ -375,4 +375,11 @@ Disk full (failed)
 
 The engine's first record run stopped its power, IR and gate-level checks
 on "cannot write PCH file: No space left on device". Old scratch folders
-were removed and the run was started again.
+were removed and the run was started again, but into the same folder while
+the first was still running, and the command refused it ("another run is
+using ... give another --out"). The first run then ended with SIGNOFF FAIL
+(gatesim, power, IR and goals, all on the full disk) and wrote its figures
+into ``runs/signoff.csv``; those rows were taken out before any commit, and
+the record run was made again on its own. Two earlier record runs of the
+engine were stopped by hand before they ended: one when the assertion patch
+came in, one when the design descriptions took the 0.870 ns clock.

@@ -30,37 +30,38 @@ puts $out [format "level %s build %s corner %s check %s period_ps %.1f" $level $
   [expr {$delay_path eq "max" ? "setup" : "hold"}] $period]
 
 # HOLD BUFFERS
-# The repair's hold buffers (named hold*) over the whole level
+# The repair's hold buffers are named hold*. At SS every one must keep at
+# least 30 ps of setup slack through it, about one BUFx2's delay there:
+# below that, the buffer sits on a segment that a setup-critical path
+# shares, and its delay belongs on the hold-critical branch instead.
+proc is_hold_buffer {name} {
+  return [string match hold* [lindex [split $name /.] end]]
+}
+
+set hold_limit 30.0
 set hold_total 0
+set under {}
+set lowest {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match hold* [lindex [split [$inst getName] /.] end]]} { incr hold_total }
+  set name [$inst getName]
+  if {![is_hold_buffer $name]} continue
+  incr hold_total
+  if {$delay_path ne "max"} continue
+  set output [get_pins -quiet $name/Y]
+  if {![llength $output]} continue
+  set slack [get_property [lindex $output 0] slack_max]
+  if {$lowest eq "" || $slack < $lowest} { set lowest $slack }
+  if {$slack < $hold_limit} { lappend under $name $slack }
 }
 puts $out "hold_buffers $hold_total"
-
-# HOLD BUFFERS ON SETUP PATHS
-# At SS every hold buffer must keep at least 30 ps of setup slack through
-# it, about one BUFx2's delay there: below that, the buffer sits on a
-# segment that a setup-critical path shares, and its delay belongs on the
-# hold-critical branch instead.
 if {$delay_path eq "max"} {
-  set hold_limit 30.0
-  set under 0
-  set lowest {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![string match hold* [lindex [split $name /.] end]]} continue
-    set output [get_pins -quiet $name/Y]
-    if {![llength $output]} continue
-    set slack [get_property [lindex $output 0] slack_max]
-    if {$lowest eq "" || $slack < $lowest} { set lowest $slack }
-    if {$slack < $hold_limit} {
-      incr under
-      puts $out [format "hold_on_setup %-40s setup_slack_ps %7.1f" $name $slack]
-    }
+  foreach {name slack} $under {
+    puts $out [format "hold_on_setup %-40s setup_slack_ps %7.1f" $name $slack]
   }
   if {$lowest eq ""} { set lowest none }
-  puts $out [format "hold_rule limit_ps %.0f under %d lowest_setup_ps %s" $hold_limit $under $lowest]
-  puts $out "HOLD RULE [expr {$under ? {FAIL} : {PASS}}]"
+  set count [expr {[llength $under] / 2}]
+  puts $out [format "hold_rule limit_ps %.0f under %d lowest_setup_ps %s" $hold_limit $count $lowest]
+  puts $out "HOLD RULE [expr {$count ? {FAIL} : {PASS}}]"
 }
 
 # UNITS
@@ -159,7 +160,7 @@ foreach path $worst_paths {
     set arrival [get_property $point arrival]
     if {![string match */* $name]} continue
     set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
-    set is_hold [string match hold* [lindex [split $inst_name /.] end]]
+    set is_hold [is_hold_buffer $inst_name]
     if {$inst_name ne $previous_inst} {
       set inst [[ord::get_db_block] findInst $inst_name]
       if {$inst ne "NULL"} { lappend cells [[$inst getMaster] getName] }
