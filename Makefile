@@ -481,3 +481,6 @@ include lp/lp.mk
 
 # RELEASE 1.3
 include fast/fast.mk
+
+# RELEASE 1.4
+include spare/spare.mk

@@ -192,6 +192,35 @@ if {$sram_feed_cell ne ""} {
     }
   }
 }
+# SRAM GATE FEEDS
+# A gate may stand far from the buffer that drives its feed, and the feed's
+# wire then sets the slew at the gate's clock input. With
+# sram_gate_feed_cell set, such a gate gets a buffer of its own halfway
+# along, and the feed net loses that branch.
+if {$sram_clock_gates && $sram_gate_feed_cell ne ""} {
+  set gate_feed_master [[ord::get_db] findMaster $sram_gate_feed_cell$lvt]
+  foreach sram $srams {
+    set gate [dict get $sram_gates [$sram getName]]
+    set clock_pin [$gate findITerm CLK]
+    set feed [$clock_pin getNet]
+    set driver [net_driver $feed]
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$gate getLocation] gate_x gate_y
+    set distance [expr {abs($driver_x - $gate_x) + abs($driver_y - $gate_y)}]
+    if {$distance < [dbu $sram_gate_feed_reach]} continue
+    set name clkbuf_gate_feed_[string map {. _} [$sram getName]]
+    set buffer [odb::dbInst_create $db_block $gate_feed_master $name]
+    $buffer setLocation [expr {($driver_x + $gate_x) / 2}] [expr {($driver_y + $gate_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $feed
+    set gate_net [odb::dbNet_create $db_block ${name}_net]
+    $gate_net setSigType CLOCK
+    [$buffer findITerm Y] connect $gate_net
+    $clock_pin connect $gate_net
+    puts [format "sram clock: %s fed through %s, %.1f um from %s" [$gate getName] $name [um $distance] [$driver getName]]
+  }
+}
 global_connect
 detailed_placement
 report_clock_skew
@@ -218,7 +247,7 @@ order_chains_by_clock {0 1} $chain_tolerance
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 -setup_margin $hold_setup_margin
 detailed_placement
 check_placement
 

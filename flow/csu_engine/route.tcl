@@ -17,7 +17,7 @@ repair_timing -setup
 
 # A block's hold reads 4 to 6 ps worse in flat timing than alone, and an
 # ECO re-times every instance, so repair keeps 12 ps in hand.
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 12 -setup_margin $hold_setup_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -20,6 +20,8 @@ set sram_buffer_gap 1.0           ;# SRAM clock pin to its buffer
 set sram_feed_cell {}             ;# tree buffer that drives the SRAM buffers' nets
 set sram_buffer_cell {}           ;# SRAM clock buffer, else the nearest leaf's cell
 set sram_clock_gates 0            ;# each SRAM clocked through its wrapper's gate
+set sram_gate_feed_cell {}        ;# buffer ahead of an SRAM gate far from its feed
+set sram_gate_feed_reach 30.0     ;# gate to feed driver, beyond which it gets one
 set pin_table {}                  ;# pins at fixed places, from a table
 
 # POWER GRID
@@ -31,6 +33,9 @@ set row_end_straps 0              ;# an M5 pair at each row end beside an SRAM
 
 # PLACEMENT
 set place_density 0.65
+
+# HOLD REPAIR
+set hold_setup_margin 0           ;# setup slack in ps that a hold buffer must leave
 
 # ROUTING
 set signal_layers M2-M5
