@@ -484,3 +484,5 @@ include fast/fast.mk
 
 # RELEASE 1.4
 include spare/spare.mk
+
+include readout/readout.mk

@@ -7,7 +7,7 @@ set -uo pipefail
 # make call after another; the steps of a group run in turn.
 groups=(
   "ci-tools ci-model ci-function-top"
-  "ci-function-engine ci-function-engine-lp ci-function-engine-fast"
+  "ci-function-engine ci-function-engine-lp ci-function-engine-fast ci-function-engine-readout"
   "ci-flow ci-equiv ci-early-engine ci-early-top ci-checks"
   "proofs"
 )
