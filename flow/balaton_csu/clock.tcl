@@ -194,7 +194,7 @@ order_chains_by_clock {16 17} $chain_tolerance
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 settle_fences
 detailed_placement
 check_placement

@@ -37,7 +37,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_margin
 settle_fences
 detailed_placement
 global_route -end_incremental

@@ -60,6 +60,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 set route_hold_margin 12
+set hold_setup_margin 0           ;# setup slack in ps that a hold buffer must leave
 set channel_cut_layers {M2 M3}        ;# no global routes along the channels
 set channel_cut_margin 1.2            ;# um past each channel edge
 

@@ -20,3 +20,10 @@ foreach kind {INVx1 INVx1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 XOR2x2 AO21x1 AO22x1 OA2
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_pitch 12.15
 set spare_reach 4.0
+
+# HOLD REPAIR
+# On the first base top, hold repair put 110 ps of buffers on the paths from
+# out_ready to the merger's spare entry, which left them 7.5 ps of setup
+# slack at SS. As in the base engine, hold repair keeps 45 ps of setup slack
+# where it pads.
+set hold_setup_margin 45
