@@ -34,7 +34,7 @@ header, body = text.split(";", 1)
 ports = [port.strip() for port in header[header.index("(") + 1:header.rindex(")")].split(",")]
 ports.remove("scan_out")
 header = header[:header.index("(") + 1] + ",\n    ".join(ports) + ")"
-body, count = re.subn(r"^ output (\[\d+:0\] )?scan_out;", r" wire \1scan_out;", body, count=1, flags=re.M)
+body, count = re.subn(r"^(\s*)output (\[\d+:0\] )?scan_out;", r"\1wire \2scan_out;", body, count=1, flags=re.M)
 if count != 1:
     sys.exit("equiv: the netlist declares no scan_out output")
 open(sys.argv[2], "w").write(header + ";" + body)
