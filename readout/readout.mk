@@ -9,25 +9,27 @@ READOUT_TOP := $(READOUT)/balaton_csu
 READOUT_SYNTH := $(READOUT)/synth
 READOUT_RTL_PATCH := readout/0001-engine-raw-readout.patch
 READOUT_CASES_PATCH := readout/0002-model-and-cases.patch
+READOUT_PROOF_PATCH := readout/0003-readout-reset-proof.patch
 READOUT_ENGINE_DESIGN := $(READOUT_TREE)/designs/csu_engine_metal_eco.json
 READOUT_TOP_DESIGN := $(READOUT_TREE)/designs/balaton_csu_metal_eco.json
 READOUT_EDITS := readout/edits.tcl
 
 # PATCHED COPY
-# The speed-grade RTL with the RTL patch, and the patched bench, model and
-# cases of eco/ with the model-and-cases patch. The design descriptions are
+# The speed-grade RTL with the RTL patch, and the patched bench, model,
+# cases and proofs of eco/ with the model-and-cases patch and the proof of
+# the readout register's reset. The design descriptions are
 # the speed-grade levels' with both moved into the copy and the readout case
 # played after the saturation case in one bench run.
 $(READOUT)/tree.sum: $(FAST)/tree.done FORCE
 	$(call stamp,$(shell find $(FAST_TREE)/rtl $(addprefix $(ECO_TREE)/,model tests tb proofs) -type f -not -name '*.pyc' 2>/dev/null | sort) \
-	  $(FAST_ENGINE_DESIGN) $(FAST_TOP_DESIGN) $(READOUT_RTL_PATCH) $(READOUT_CASES_PATCH) scripts/derived_design.py)
+	  $(FAST_ENGINE_DESIGN) $(FAST_TOP_DESIGN) $(READOUT_RTL_PATCH) $(READOUT_CASES_PATCH) $(READOUT_PROOF_PATCH) scripts/derived_design.py)
 
 $(READOUT)/tree.done: $(READOUT)/tree.sum
 	rm -rf $(READOUT_TREE)
 	mkdir -p $(READOUT_TREE)/designs
 	cp -a $(FAST_TREE)/rtl $(addprefix $(ECO_TREE)/,model tests tb proofs) $(READOUT_TREE)/
 	find $(READOUT_TREE) -name '*.pyc' -delete
-	@for patch in $(READOUT_RTL_PATCH) $(READOUT_CASES_PATCH); do \
+	@for patch in $(READOUT_RTL_PATCH) $(READOUT_CASES_PATCH) $(READOUT_PROOF_PATCH); do \
 	  echo "applying $$patch"; \
 	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(READOUT_TREE) < $$patch || { echo "readout-tree: $$patch does not apply"; exit 1; }; \
 	done
@@ -110,15 +112,17 @@ $(READOUT_TOP)/final.gds: $(READOUT_TOP)/gds.sum
 balaton_csu_metal_eco-gds: $(READOUT_TOP)/final.gds
 
 # EQUIVALENCE
-# The ECO netlist against the patched RTL, with the hints of the patched
-# RTL's synthesis.
+# The ECO netlist is proved equal to the patched RTL in two steps: the
+# patched RTL's synthesized netlist against the RTL here, and the ECO
+# netlist against that netlist in the sign-off command's equivalence check
+# of the ECO level (files.synth). The direct proof of the ECO netlist
+# against the RTL ended without an answer with the hints of either
+# synthesis (runs/metal_eco.rst).
 .PHONY: csu_engine_metal_eco-equiv
-csu_engine_metal_eco-equiv: $(READOUT_ENGINE)/final.odb $(READOUT_SYNTH)/synth.v
-	rm -rf $(READOUT_ENGINE)/hints
-	cp -a $(READOUT_SYNTH)/hints $(READOUT_ENGINE)/hints
-	EQUIV_TOP=csu_engine EQUIV_FILES="$(readout_rtl)" EQUIV_NETLIST=$(READOUT_ENGINE)/final.v \
-	  EQUIV_BASE=$(READOUT_ENGINE) EQUIV_NAME=equiv_final $(EQUIV_RUN) > $(READOUT_ENGINE)/equiv_final.log 2>&1; \
-	  status=$$?; tail -n 3 $(READOUT_ENGINE)/equiv_final.log; exit $$status
+csu_engine_metal_eco-equiv: $(READOUT_SYNTH)/synth.v
+	EQUIV_TOP=csu_engine EQUIV_FILES="$(readout_rtl)" EQUIV_NETLIST=$(READOUT_SYNTH)/synth.v \
+	  EQUIV_BASE=$(READOUT_SYNTH) EQUIV_NAME=equiv_synth $(EQUIV_RUN) > $(READOUT_SYNTH)/equiv_synth.log 2>&1; \
+	  status=$$?; tail -n 3 $(READOUT_SYNTH)/equiv_synth.log; exit $$status
 
 # PROJECT CHECKS
 # The base engine's checks on the ECO'd layout, its pins against release
@@ -172,8 +176,11 @@ xcheck-readout: $(READOUT)/tree.done
 	  $(call check_log,$(METAL_ECO_CHECK_DIR)/xcheck_rtl.log,XCHECK)
 
 # PROOFS
-# The speed grade's proofs on the patched RTL.
+# The speed grade's proofs on the patched RTL, and the proof that the
+# readout register's reset value cannot be seen (proofs/README.rst, section
+# On raw readout).
 .PHONY: proofs-readout
+proofs-readout: PROOFS += readout_reset
 proofs-readout: $(READOUT)/tree.done
 	rm -rf $(READOUT)/proofs_tree
 	mkdir -p $(READOUT)/proofs_tree
@@ -213,3 +220,15 @@ csu_engine_metal_eco-picture: $(READOUT_ENGINE)/final.odb
 .PHONY: ci-function-engine-readout
 ci-function-engine-readout: $(READOUT)/tree.done
 	signoff run signoff/csu_engine_metal_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/csu_engine_metal_eco.function
+
+# HAND-OFF VIEWS
+# The released block: the base top's routed database with the ECO'd
+# engines' views, its GDS merged with their GDS, the constraints at 870 ps.
+.PHONY: handoff-metal-eco handoff-metal-eco-check
+handoff-metal-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_metal_eco HANDOFF_TOP=$(SPARE_TOP) \
+	  HANDOFF_TOP_ENGINE=$(SPARE_ENGINE) HANDOFF_ENGINE=$(READOUT_ENGINE) HANDOFF_PERIOD_PS=$(FAST_PERIOD_PS)
+
+handoff-metal-eco-check:
+	$(MAKE) --no-print-directory handoff-check HANDOFF=$(BUILD)/handoff_metal_eco HANDOFF_TOP=$(SPARE_TOP) \
+	  HANDOFF_TOP_ENGINE=$(SPARE_ENGINE) HANDOFF_ENGINE=$(READOUT_ENGINE)
