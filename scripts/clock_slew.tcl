@@ -78,6 +78,21 @@ close $gate_list
 foreach group [lsort [dict keys $worst]] {
   puts [format "slew: %-10s worst %7.1f ps at %s" $group {*}[dict get $worst $group]]
 }
+
+# SRAM GATE INPUTS
+# The clock input of each SRAM's gate, the worst of the eight engines.
+set sram_gates [dict create]
+foreach pin $tree {
+  set name [get_full_name $pin]
+  if {![regexp {^u_engine[0-7]/(u_\w+)\.u_clock_gate\.u_icg/CLK$} $name -> sram]} continue
+  set slew [get_property $pin slew_max]
+  if {![dict exists $sram_gates $sram] || $slew > [lindex [dict get $sram_gates $sram] 0]} {
+    dict set sram_gates $sram [list $slew $name]
+  }
+}
+foreach sram [lsort [dict keys $sram_gates]] {
+  puts [format "slew: gate input %-8s %7.1f ps at %s" $sram {*}[dict get $sram_gates $sram]]
+}
 foreach entry [lrange $over 0 19] {
   puts [format "FAIL %.1f ps at %s" {*}$entry]
 }

@@ -280,5 +280,26 @@ if {[llength $macros]} {
   report_group to_macro [list -to [get_cells $macros]]
 }
 
+# NAMED ENDPOINTS
+# With SURVEY_ENDPOINTS (glob patterns of register names), the worst slack at
+# the D pins of the registers that each pattern names.
+if {[info exists ::env(SURVEY_ENDPOINTS)]} {
+  foreach pattern $::env(SURVEY_ENDPOINTS) {
+    set worst Inf
+    set count 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]] || [$inst findITerm D] eq "NULL"} continue
+      set slack [get_property [get_pins [get_full_name [get_cells -quiet [$inst getName]]]/D] slack_$delay_path]
+      incr count
+      if {$slack < $worst} { set worst $slack }
+    }
+    if {$count == 0} {
+      puts "FAIL no register matches $pattern"
+      exit 1
+    }
+    puts $out [format "endpoint %-28s registers %3d worst_slack_ps %7.1f" $pattern $count $worst]
+  }
+}
+
 close $out
 puts "SURVEY written to $::env(SURVEY_OUT)"
