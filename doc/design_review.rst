@@ -807,3 +807,159 @@ period), scan shift and the first functional cycle (every gate opens through
 the ``cycles`` field at its bound (unchanged, at most 320 of 511), and hold
 at FF behind the new SLVT cells (worst +13.6 ps in the speed-grade engine,
 17 of the 113 cells of the 100 worst hold paths SLVT).
+
+Release 1.4: ECO-ready base and metal-only change
+-------------------------------------------------
+
+The plan for the base and the raw readout change (specification, section
+ECO-ready base and raw readout (release 1.4)) was reviewed in two passes.
+Rows M1 to M5 are the faults that the plan's first review found. Rows V1 to
+V9 come from an independent review of the plan as written (a reviewer with no
+part in it), which worked the requested cases through the plan, the RTL patch
+and release 1.3's routed engine, with bench runs of its own on a copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A readout term after the decision register changes the status alone,
+       not the record length or the choice between hit words and the map:
+       a 4-row cluster that passes the cut would get status flagged, length
+       3 and two hit words, where the model gives length 9 and eight map
+       words.
+     - serious
+     - The term goes into ``capture_flagged`` in ``csu_result``, ahead of
+       the decision register, so status, length and read-back follow one
+       decision. In the netlist the ECO feeds the ``held_search`` input of
+       the OR4 that forms the decision, whose loads are the status and
+       length registers.
+     - The readout case on the patched RTL and in both ECO levels' whole
+       runs (records compared word by word); the timing of the decision
+       registers before and after the ECO (``runs/metal_eco.rst``)
+   * - M2
+     - A register beside the control word in ``csu_engine_regs`` sits on
+       that block's gated clock, while the ECO builds it from a spare flop
+       on the free-running tree with a load mux of spare gates, so no
+       synthesis hint maps one to the other.
+     - serious
+     - The RTL patch writes ``readout`` on the free-running clock with its
+       load enable (the control-word write) and reset as logic, the next
+       state that the spare gates form.
+     - Equivalence of the ECO'd engine with the patched RTL, and the sign-off
+       command's equivalence and RTL checks in the ECO level's whole run
+   * - M3
+     - If the ECO'd block's top ran the top flow again, fill, repeaters or
+       top spares could move, and nothing would check that the top is the
+       base's.
+     - serious
+     - ``balaton_csu_metal_eco`` names the base top's routed DEF itself as
+       its layout, with the ECO'd engines' views and a GDS streamed with
+       their GDS. The ECO'd engine's abstract is the base's byte for byte.
+       A change that needs the top's cells would get its own ECO stage,
+       database and frozen table against the base top.
+     - The top level's whole run; ``make csu_engine_metal_eco-abstract`` and
+       ``-pins``; the ECO engine's frozen check on base layers and clock tree
+   * - M4
+     - The plan said that readout records set the rate on the output.
+     - minor
+     - The interface note gives the rate from the word counts, corrected by
+       row V2.
+     - Row V2
+   * - M5
+     - Reset and a framing error clear the configured flag, and only a
+       control-word write sets it again, which also loads ``readout``, so the
+       register's reset value cannot be seen at the ports. A mutant of it
+       cannot be killed by a bench.
+     - minor
+     - A proof on the engine registers (``proofs/README.rst``, section On
+       raw readout).
+     - ``make proofs-readout``
+   * - V1
+     - A used and an unused spare share a tie cell. Disconnecting a pin from
+       the tie net leaves the tie net's routed wire on that pin, so unless
+       that wire is routed again the new net is shorted to the tie output.
+     - serious
+     - The ECO stage removes the wires of every net whose pins changed,
+       those that lost a pin included, and routes them again. The tie nets
+       of both groups that the change uses are among its 12 rerouted nets.
+     - The sign-off command's routing and LVS checks in the ECO level's
+       whole run; the ECO log's list of rerouted nets
+   * - V2
+     - The rate arithmetic was wrong in both terms. A cluster of r rows
+       takes 2r + 1 cycles of the word bus, and a record of n words takes
+       n + 1 cycles of the merger, which picks the next engine a cycle after
+       the last word. A readout record of 2r + 1 words therefore takes
+       2r + 2 cycles against 2r + 1 at the input. The reviewer's bench runs
+       on a copy gave 18.06 output cycles per record for 8 x 1 clusters
+       against 17.00 at the input.
+     - minor
+     - The interface note states the rate from these counts: sustained
+       readout of clusters that search faster than their record streams
+       runs at one cluster per 2r + 2 cycles. The goals are judged with the
+       flag clear, and removing the idle cycle would change the top's RTL,
+       which this release keeps.
+     - Not run by a project case: the readout case measures no rate
+   * - V3
+     - A clocked spare flop draws more than the plan's 1.2 uW: an idle
+       free-running SDFHx1 drew 1.32 to 1.44 uW in release 1.3's power
+       check, and about 2.1 uW with its share of the tree.
+     - minor
+     - The base's power is measured with the spares in it.
+     - The power checks of the base levels' whole runs
+       (``runs/spare.rst``)
+   * - V4
+     - The plan gave no group contents, count, pitch or distance.
+     - minor
+     - The specification gives the group (13 cells, 1.429 um2), the grids,
+       the counts (59 and 24 groups) and the area, and the run record the
+       measured distances.
+     - ``make csu_engine_spare-spares`` and ``balaton_csu_spare-spares``
+   * - V5
+     - After scan shift the reset synchronizer and the boundary registers
+       hold shifted bits, so ``in_ready`` and ``out_valid`` follow shifted
+       state in the first functional edges, and the readout flop holds its
+       shifted bit until the reset reaches it.
+     - minor
+     - The interface note says that after a scan test ``rst_n`` is held low
+       for the minimum reset with ``scan_en`` low, and that the outputs are
+       undefined until then. This predates release 1.4.
+     - Not run: the scan bench stops at the unload
+   * - V6
+     - The plan judged the readout term against the result unit's
+       multiplier (+24 ps), but the decision registers keep +218 to
+       +529 ps at SS in release 1.3.
+     - minor
+     - No spare group is sized for setup. The taps are found by query from
+       register names, since repair renames buffers in a new layout.
+     - The ECO level's slack check and the survey before and after
+   * - V7
+     - A dont-touch spare flop stops the tree builder, so the flops cannot be
+       kept from repair that way, and their scan hops need hold repair.
+     - minor
+     - Spare gates and tie nets are dont-touch, spare flops are free, and a
+       check compares every spare's master, place and ties at the routed base
+       with the stage that placed it.
+     - ``make csu_engine_spare-spares``, seen to fail on a copy of the routed
+       DEF with one spare moved
+   * - V8
+     - A readout case that writes the bit only through the usual packet
+       lets a mutant survive that loads ``readout`` on every register write.
+     - minor
+     - The readout case also writes thresholds with bit 17 set after a
+       control word, control words with bits 16 and 17 different and
+       reserved bits set, and a control word in a packet that then ends
+       early.
+     - The readout case on the patched RTL and its mutants
+       (``runs/metal_eco.rst``)
+   * - V9
+     - The documents still called bit 17 reserved.
+     - minor
+     - The interface note (control word, status table, Readout) and the
+       specification give the bit.
+     - This review

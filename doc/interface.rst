@@ -293,7 +293,13 @@ Engine registers
      - saturation flag, which leaves pixels of charge 255 out of both profiles
    * - 32
      - control
-     - 63:17
+     - 17
+     - 0
+     - readout flag (release 1.4), which answers every searched cluster with
+       status flagged and its map
+   * - 32
+     - control
+     - 63:18
      - 0
      - reserved
 
@@ -305,7 +311,29 @@ saturation flag as they were written.
 
 The frozen design, before the change after closure, ignores bit 16 of the
 control word and bits 63:20 of the norm words as reserved bits. A builder
-that writes them as 0 gets the same records from both.
+that writes them as 0 gets the same records from both. Releases 1.0 to 1.3
+ignore bit 17 as a reserved bit, and a builder that writes it as 0 gets the
+same records from release 1.4.
+
+Readout
+~~~~~~~
+
+While the readout flag is set, every cluster that an engine searches is
+answered with status flagged and its map as received, with ``cycles``,
+``x_split`` and ``y_split`` as fitted. The record of a cluster of r rows is
+then 1 + 2r words long. Clusters that are not searched (unconfigured, zero
+charge, saturated only) and malformed packets get the records that they get
+with the flag clear. Reset clears the flag, every write to the control word
+loads it, and a framing error leaves it as written, as it leaves the margin
+and the saturation flag. Since reset and a framing error also clear the
+configured flag, a cluster sees the readout flag of the last control word
+written, and a unit that is reset and configured with bit 17 clear behaves
+as release 1.3.
+
+A readout record of r rows takes 2r + 1 cycles on the output, one word a
+cycle. Its cluster takes 1 + r beats at the input, one every two cycles,
+which is 2r + 2 cycles, so the output keeps up and readout does not change
+the unit's rate.
 
 Writing a configuration packet is complete only when it ends with a write to
 the control word, so the builder sends templates, norm table and thresholds
@@ -403,7 +431,8 @@ release 1.2's, by 0 cycles.
      - one hit word if neither axis is split, else two
    * - 1
      - flagged: the residual cut failed, or the saturation flag is set and
-       every pixel inside rows and cols is 0 or 255, with at least one at 255
+       every pixel inside rows and cols is 0 or 255, with at least one at 255,
+       or the readout flag is set and the cluster was searched
      - 2 * rows map words
    * - 2
      - unconfigured
@@ -488,4 +517,8 @@ opens every clock gate. Chains 2e and 2e + 1 run through engine e, and chains
 16 and 17 through the top logic. Each chain starts at its ``scan_in`` pin and
 ends at its ``scan_out`` pin with no register in between but the chain's own.
 Scan shift leaves every register undefined, so a reset and a full
-configuration follow it.
+configuration follow it. The reset synchronizer and the boundary registers
+are in the chains themselves, so the reset counts from the first rising edge
+with ``scan_en`` low, and ``in_ready`` and ``out_valid`` are undefined until
+it has passed them: ``rst_n`` is held low for the minimum reset of 8 rising
+edges after ``scan_en`` falls.

@@ -194,3 +194,31 @@ The speed-grade engine's synthesized cells are slightly fewer than release
 1.2's (8,713.9 um2 against 8,768.7 um2 before the scan swap), since synthesis
 for 870 ps at the high effort picks other adder and multiplier forms, so the
 utilization check's 62.0% holds for it as well.
+
+Release 1.4: spare cells
+------------------------
+
+The ECO-ready base keeps release 1.3's outline, engine pins, SRAM places and
+orientations at the engine, and the die, engine places, channels, fences,
+bumps and grid at the top. Its cells are release 1.3's synthesized netlists
+with spare groups added before placement (specification, section "ECO-ready
+base and raw readout (release 1.4)").
+
+- Engine: a grid of 16.2 um (60 rows) over the core from its lower left
+  corner (1.08, 1.08 um), with points at (9.18 + 16.2 i, 9.18 + 16.2 j), and
+  an offset grid at (1.08 + 16.2 i, 1.08 + 16.2 j) inside the regions where
+  release 1.3 placed the register block (x 2 to 18, y 58 to 95 um), the result
+  unit (x 35 to 85, y 70 to 110 um) and the tracker (x 40 to 97, y 13 to
+  90 um). Points on an SRAM with no free span within 4 um are dropped: 59
+  groups stand, 10 points fall on the SRAMs.
+- Top: a grid of 12.15 um (45 rows) over each column fence from its lower left
+  corner, one column of eight groups in the west fence (x 4.5 to 9.8 um) and
+  two columns of eight in the east fence, from y = 79.4 um up. Each group
+  joins its fence's group, so the legalizer keeps it inside.
+
+The spares count in the utilization check, which reads the grid stage of the
+base levels, where they are placed: 62.11% of the engine core outside the
+SRAMs (release 1.3: 61.36%), within the check's 62.0% and its one point. At
+the top the spares add 11.4 um2 to the west fence and 22.9 um2 to the east
+one, 61.03% and 60.83% of their areas (release 1.3: 59.83% and 59.94%), so
+the base top's check holds the fences to 61.0%.

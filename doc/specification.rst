@@ -523,8 +523,10 @@ carries M there). The axis passes when V <= 0 or when
   m(V) * m_det * 2^(e(V) + e_det) <= m_num * 2^(e_num),
 
 with V, num and det normalized at the wide width (V needs no truncation). The
-cluster is flagged when either axis fails or has no result. A flagged
-cluster's record carries its map read back from ``u_map``. The status of a job
+cluster is flagged when either axis fails or has no result, or, from release
+1.4, when the readout flag is set (section ECO-ready base and raw readout
+(release 1.4)). A flagged cluster's record carries its map read back from
+``u_map``. The status of a job
 is decided in this order: malformed, unconfigured, zero charge (or full scale
 only, see Change after closure), then the search.
 
@@ -551,7 +553,8 @@ Engine registers and configured flag
 ------------------------------------
 
 ``csu_engine_regs`` holds 32 thresholds of 28 bits, the 16-bit margin, the
-saturation flag of Change after closure and the configured flag. Their clock
+saturation flag of Change after closure and the configured flag, and from
+release 1.4 the readout flag, which stands on the free-running clock. Their clock
 gate opens only on a write to them, and reset is ORed into its enable so that
 reset clears them. The configured flag is set by the write to the control
 word, and cleared by reset and by ``cfg_sel`` = 3. A cluster is
@@ -1065,3 +1068,194 @@ behind the tracker's gate would cost about 1 uW at 870 ps with its clock, so
 gated; gating them is the top's first lever if its share runs out. Every
 power figure rests on the SRAM models and estimates and is an estimate.
 
+
+ECO-ready base and raw readout (release 1.4)
+--------------------------------------------
+
+Release 1.4 is two layouts at each level. The base is release 1.3 laid out
+again with spare cells designed in: the same RTL, synthesized netlists, outline,
+engine pins, engine places, channels, fences, bumps, grid, SRAM gates and
+clocking, at 870 ps. The released block is the base with one functional
+change, raw readout, made by a change to metal and vias alone. Releases 1.0
+to 1.3 build as they are.
+
+Raw readout
+~~~~~~~~~~~
+
+Calibration runs need the raw maps of the clusters that the engines search,
+beside the engines' decisions. Bit 17 of the control word, reserved so far,
+becomes ``readout``. While it is set, every cluster that is searched gets
+status flagged and carries its map as received (2 x rows words), with
+``cycles``, ``x_split`` and ``y_split`` as fitted. Clusters that are not
+searched (unconfigured, zero charge, saturated only) and malformed packets
+keep their records. Reset clears the bit, every control-word write loads it,
+and a framing error leaves it as written. It cannot be read back, and it takes
+effect between clusters, like the rest of the configuration.
+
+In the engine the change is one register and one term. The register
+``u_regs.readout`` is written on the free-running clock, with the control-word
+write as its load enable and the engine's reset as a synchronous clear, both
+as logic, because the spare flop that holds it after the ECO is clocked from
+the free-running tree. Its output is ORed into ``capture_flagged`` in
+``csu_result``, ahead of the decision register, so that the status, the
+record length and the choice between hit words and map read-back follow one
+decision, fixed when the cluster is decided. The top passes bits 27:0 of the
+control word to every engine already, so the top's logic does not change.
+The RTL patch is ``readout/0001-engine-raw-readout.patch``, applied after the
+low-power and speed-grade patches to a copy.
+
+Reset and a framing error both clear the configured flag, and only a
+control-word write sets it again, which also loads ``readout``. The register's
+value is therefore seen at the ports only through the last control word
+written since reset or the last framing error, and its reset value cannot be
+seen at all. A reset still clears it, so that a unit that is reset and then
+configured without the bit never depends on it.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change can rewire cells but cannot add, move or resize them, so
+the base carries groups of spare cells. The kinds are those that a fix of this
+netlist needs, in the drive that synthesis used most for each function in
+release 1.3's engine netlist (41,829 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - In a group
+     - Area (um2)
+     - Use
+     - Netlist's own use
+   * - INVx1
+     - 2
+     - 0.044
+     - polarity, a constant 1
+     - 8,058 (INVx2: 341)
+   * - NAND2x1
+     - 2
+     - 0.087
+     - AND and OR terms with an inverted input
+     - 370
+   * - NOR2x1
+     - 2
+     - 0.087
+     - as NAND2, and a synchronous clear
+     - 573
+   * - XOR2x2
+     - 1
+     - 0.160
+     - parity and compare
+     - 431 (XNOR2x2: 313)
+   * - AO21x1
+     - 1
+     - 0.087
+     - an OR into an existing term
+     - 980
+   * - AO22x1
+     - 1
+     - 0.131
+     - a two-input mux, such as a load enable
+     - 42 (AO222x2: 902)
+   * - OA21x2
+     - 1
+     - 0.102
+     - an AND into an existing term
+     - 618
+   * - BUFx4
+     - 1
+     - 0.102
+     - a wire that crosses a unit
+     - 42
+   * - SDFHx1
+     - 1
+     - 0.365
+     - a register, with its scan input
+     - 7,718 (as DFFHQNx1)
+   * - TIELOx1
+     - 1
+     - 0.044
+     - holds every input of the group low
+     -
+
+A group is 13 cells in one row, 5.29 um long, of 1.429 um2. Every spare is LVT,
+because a metal-only change cannot swap a threshold flavour, and SLVT stays
+within its 32%.
+
+- Every input of a group, the flop's D included, is tied to the group's own
+  TIELOx1 (net ``spare_gNN_low``). A spare that the ECO uses leaves that net
+  pin by pin, and the spares that stay on it keep their outputs constant.
+- A spare flop is clocked from the free-running tree, never behind a unit's
+  gate, so that any unit can use it. Its scan enable is ``scan_en``, and it is
+  stitched into the nearest chain with its D tied, so that an ECO that uses it
+  changes neither the tree nor a chain. The tree is built with the spare flops
+  among its sinks.
+- Groups are placed and fixed on the powered rows before any other cell is
+  placed. Every spare but the flops is dont-touch, and their tie nets too, so
+  that repair, the tree and hold fixing leave them alone. The flops stay free
+  for the tree builder, which cannot connect a dont-touch cell, and
+  ``make csu_engine_spare-spares`` checks that every spare keeps its master,
+  place and ties at the routed base.
+- Spares are instances with tied inputs and outputs that no net reads. Their
+  names (``spare_gNN_KIND_N``, the tie ``spare_gNN_tie``) match the pattern
+  ``spare_g*`` alone. The sign-off command's structure check finds nothing to
+  list in them, and it fails an ``[[allow]]`` entry that matches no finding,
+  so the sign-off configurations list none.
+
+In the engine the groups stand on a grid of 16.2 um (60 rows) over the core,
+from its lower left corner, with a second grid offset by half a pitch where
+release 1.3 placed the register block, the result unit and the tracker, so
+that those regions have twice the density. A grid point that falls on an SRAM
+takes the nearest free span within 4 um or is dropped. The engine has 59
+groups (767 cells, 84.3 um2, 1.14% of release 1.3's 7,371 um2 of cells against
+the limit of 2%, 147 um2). At the top the logic lies in the two column fences,
+so the grid covers each fence at 12.15 um (45 rows): one column of eight groups
+in the west fence and two columns of eight in the east one, 24 groups
+(312 cells, 34.3 um2, 1.22% of 2,815 um2 against 56 um2). Each top group
+joins its fence. The largest distance from a placed cell to the nearest group,
+which holds every kind, is given for each routed base in ``runs/spare.rst``.
+
+A clocked spare flop costs about 1.2 uW at 870 ps (release 1.1's 1.11 uW
+scaled by 943/870), so the engine's 59 take about 0.07 mW of its 2.19 mW of
+headroom (36.8 against 34.61 mW), and the block's 8 x 59 + 24 = 496 take about
+0.6 mW of its 17.6 mW.
+
+The feed of ``u_tmpl_a``'s SRAM gate ran about 60 um from its driving buffer
+in release 1.3, and its clock input read 57.2 ps of slew at SS against the
+limit of 60 ps. In the base, an SRAM gate that stands more than 30 um from the
+buffer that drives its feed gets a BUFx12f of its own halfway along, so that
+the long wire has one load and a strong driver, and the feed net loses that
+branch.
+
+The metal-only ECO
+~~~~~~~~~~~~~~~~~~
+
+The ECO is a stage of its own on the routed base engine
+(``flow/csu_engine/metal_eco.tcl``, with the change's edits in
+``readout/edits.tcl``), which writes its own database. It finds every tap by
+query from register and cell names of the netlist, takes the nearest free
+spare of each kind to the cells that it must reach, moves the spare's inputs
+off their tie net and connects them, removes the wires of the nets whose pins
+changed, and routes them again incrementally. It runs no placement, sizing,
+buffering or fill command, so the base layers, the clock tree, the outline,
+the pins and the ports stay as they were, which the ECO level's frozen check
+compares with the base's routed database.
+
+The readout register takes a spare SDFHx1 beside the logic that it reads.
+Its QN gives the inverse of the register, so an AO22 forms the inverse of the
+load mux from the control-word write, the inverted data bit, the saturation
+flag's hold term (neither reset nor write) and QN, and a NOR2 with the reset
+gives the next state at D. Synthesis folded ``capture_flagged`` and the
+searched term into one OR4 of inverted valid, ``held_search``, ``pass_y``
+and ``pass_x`` terms, ahead of the status and length registers. The ECO feeds
+its ``held_search`` input with a NAND2 of ``held_search`` and the register's
+QN instead, which gives ``!held_search | readout``. Where the register and the
+NAND2 lie more than 40 um apart, the register's output passes a spare BUFx4
+at the group nearest the middle. A hold fix would be a spare buffer, never a
+new cell.
+
+The ECO'd engine must keep the base engine's abstract, so the top's layout is
+the base top's routed database itself, with the ECO'd engines' views and a GDS
+merged with their GDS. The sign-off command's frozen check refuses a start
+that is byte for byte the final layout, so the ECO'd top has no frozen table
+while its layout is the base's.
