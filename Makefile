@@ -258,8 +258,9 @@ csu_engine-gate: $(ENGINE)/place.odb
 	  grep "^GATE" $(ENGINE)/gate.log; exit $$rc
 
 # SIGN-OFF OF A RELEASE
-# make signoff rebuilds release 1.3 (the speed-grade levels, fast/fast.mk),
-# make signoff-1.2 release 1.2 (the low-power levels, lp/lp.mk), make
+# make signoff rebuilds release 1.4 (the ECO-ready base, spare/spare.mk, and
+# the metal-only ECO on it, readout/readout.mk), make signoff-1.3 release
+# 1.3 (the speed-grade levels, fast/fast.mk), make signoff-1.2 release 1.2 (the low-power levels, lp/lp.mk), make
 # signoff-1.1 release 1.1 (the compact levels, compact.mk) and make
 # signoff-1.0 release 1.0 (the frozen levels and the ECO'd ones), each to
 # GDS from the committed files. Each runs the whole sign-off of every
@@ -275,7 +276,7 @@ ECO_SIGNOFF := csu_engine-eco-signoff csu_engine-eco-equiv csu_engine-eco-area c
   balaton_csu-eco-signoff-after-engine \
   balaton_csu-eco-unchanged xcheck-eco xcheck-netlist-eco scan-sim-eco flat-timing-eco clock-slew-eco
 
-.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0 signoff-frozen signoff-eco balaton_csu-signoff-after-engine balaton_csu-eco-signoff-after-engine
+.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 signoff-frozen signoff-eco balaton_csu-signoff-after-engine balaton_csu-eco-signoff-after-engine
 define signoff_release
 @$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(2); status=$$?; \
   [ $$status -eq 0 ] && echo "make $(1): no level or check failed (each level's verdict ends its run's log)" \
@@ -284,7 +285,10 @@ define signoff_release
 endef
 
 signoff:
-	$(call signoff_release,signoff,signoff-fast)
+	$(call signoff_release,signoff,signoff-spare signoff-metal-eco)
+
+signoff-1.3:
+	$(call signoff_release,signoff-1.3,signoff-fast)
 
 signoff-1.2:
 	$(call signoff_release,signoff-1.2,signoff-lp)

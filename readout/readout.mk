@@ -195,11 +195,11 @@ TOP_METAL_ECO_WHOLE_RUN = signoff run signoff/balaton_csu_metal_eco.toml -j $(TO
   --out $(BUILD)/signoff/balaton_csu_metal_eco.full
 
 csu_engine_metal_eco-signoff: $(READOUT_ENGINE)/final.gds $(READOUT_ENGINE)/views/csu_engine.lef $(READOUT_SYNTH)/synth.v \
-  $(READOUT)/tree.done | csu_engine_spare-signoff
+  $(READOUT)/tree.done
 	$(ENGINE_METAL_ECO_WHOLE_RUN)
 
 balaton_csu_metal_eco-signoff: $(READOUT_TOP)/final.gds $(READOUT)/tree.done \
-  | csu_engine_metal_eco-signoff balaton_csu_metal_eco-engine-power balaton_csu_spare-signoff
+  | csu_engine_metal_eco-signoff balaton_csu_metal_eco-engine-power
 	$(TOP_METAL_ECO_WHOLE_RUN)
 
 METAL_ECO_SIGNOFF := csu_engine_metal_eco-signoff balaton_csu_metal_eco-signoff balaton_csu_metal_eco-engine-power \

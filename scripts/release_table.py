@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the README's table of one release beside an earlier one.
+"""Writes the README's table of releases side by side.
 
 Each column is read from the build folder of one make signoff: the whole
 runs' report.json files and the logs of the project checks. A figure that a
@@ -125,12 +125,12 @@ def check_log(build, folder, name, regex, form):
     return form(values) + ' (' + (status.group(1) if status else 'no verdict') + ')'
 
 
-def rows(old, new):
+def rows(builds):
     def both(function, *args):
-        return function(old, *args), function(new, *args)
+        return tuple(function(build, *args) for build in builds)
 
     def level(attr, key, form, scale=1.0):
-        return (figure(getattr(old, attr), key, form, scale), figure(getattr(new, attr), key, form, scale))
+        return tuple(figure(getattr(build, attr), key, form, scale) for build in builds)
 
     def outline(attr):
         def one(build):
@@ -171,7 +171,7 @@ def rows(old, new):
 
     table = [
         ('Verdict, engine', 'SIGNOFF PASS', both(lambda build: verdict(build.engine)), 'engine'),
-        ('Clock period, SS (func)', 'releases 1.0 to 1.2: 943 ps; 1.3: 870 ps',
+        ('Clock period, SS (func)', 'releases 1.0 to 1.2: 943 ps; 1.3 and 1.4: 870 ps',
          level('engine', 'period_ns', '{:.0f} ps', 1000), 'engine'),
         ('Engine setup slack, SS (func)', '>= 0', level('engine', 'setup_slack_func_SS_ns', '{:+.1f} ps', 1000), 'engine'),
         ('Engine hold slack, FF (func)', '>= 0', level('engine', 'hold_slack_func_FF_ns', '{:+.1f} ps', 1000), 'engine'),
@@ -182,9 +182,9 @@ def rows(old, new):
         ('Engine clock slew at registers, TT', '<= 60 ps', level('engine', 'clock_slew_ps', '{:.1f} ps'), 'engine'),
         ('Engine clock skew, SS', 'reported', level('engine', 'clock_skew_ns', '{:.1f} ps', 1000), 'engine'),
         ('Engine insertion delay from the clk pin, SS', 'reported', level('engine', 'clock_latency_ns', '{:.1f} ps', 1000), 'engine'),
-        ('Engine power, TT (estimate)', '1.2: <= 34.0 mW; 1.3: <= 36.8 mW', level('engine', 'power_mw', '{:.2f} mW'), 'engine'),
-        ('Engine pins against release 1.1', 'releases 1.2 and 1.3: equal', both(pins), 'checks'),
-        ('SRAMs clocked through their own gates, gate test enables on scan_en', 'releases 1.2 and 1.3: every one',
+        ('Engine power, TT (estimate)', '1.2: <= 34.0 mW; 1.3 and 1.4: <= 36.8 mW', level('engine', 'power_mw', '{:.2f} mW'), 'engine'),
+        ('Engine pins against release 1.1', 'releases 1.2 to 1.4: equal', both(pins), 'checks'),
+        ('SRAMs clocked through their own gates, gate test enables on scan_en', 'releases 1.2 to 1.4: every one',
          both(gates), 'checks'),
         ('Engine SLVT share', '<= 32% of cells', slvt('engine_dir'), 'checks'),
         ('Engine mutants caught, all and control', '>= 85% and >= 70%', mutants('engine', '{:.1f}%'), 'engine'),
@@ -198,7 +198,7 @@ def rows(old, new):
         ('Plain channels (vertical and row), widest', '<= 10 um', both(channels), 'checks'),
         ('Top SLVT share', '<= 32% of cells', slvt('top_dir'), 'checks'),
         ('Top clock slew at registers, TT', '<= 60 ps', level('top', 'clock_slew_ps', '{:.1f} ps'), 'top'),
-        ('Top power, TT (estimate)', '1.2: <= 280 mW; 1.3: <= 303 mW', level('top', 'power_mw', '{:.1f} mW'), 'top'),
+        ('Top power, TT (estimate)', '1.2: <= 280 mW; 1.3 and 1.4: <= 303 mW', level('top', 'power_mw', '{:.1f} mW'), 'top'),
         ('Top mutants caught, all and control', '>= 85% and >= 70%', mutants('top', '{:.0f}%'), 'top'),
         ('Flat timing, both levels, both modes', '>= 0', both(flat), 'checks'),
         ('Clock slew at every tree pin, TT (flat)', '<= 60 ps', both(slew, 'TT'), 'checks'),
@@ -224,27 +224,31 @@ RELEASES = {
             'checks_lp'),
     '1.3': ('csu_engine_fast', 'balaton_csu_fast', 'checks_fast', 'fast/csu_engine', 'fast/balaton_csu',
             'fast/csu_engine', 'checks_fast'),
+    '1.4-base': ('csu_engine_spare', 'balaton_csu_spare', 'checks_spare', 'spare/csu_engine', 'spare/balaton_csu',
+                 'spare/csu_engine', 'checks_fast'),
+    '1.4': ('csu_engine_metal_eco', 'balaton_csu_metal_eco', 'checks_metal_eco', 'readout/csu_engine',
+            'spare/balaton_csu', 'spare/csu_engine', 'checks_metal_eco'),
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument('--old', required=True, help="build folder of the earlier release's run")
-    parser.add_argument('--new', required=True, help="build folder of the later release's run")
-    parser.add_argument('--old-release', default='1.0', choices=sorted(RELEASES))
-    parser.add_argument('--new-release', default='1.1', choices=sorted(RELEASES))
-    parser.add_argument('--old-label', default=None)
-    parser.add_argument('--new-label', default=None)
+    parser.add_argument('--column', action='append', required=True, metavar='RELEASE=FOLDER[=LABEL]',
+                        help="a release and the build folder of its run, in the table's order")
     args = parser.parse_args()
 
-    old = Build(args.old, *RELEASES[args.old_release])
-    new = Build(args.new, *RELEASES[args.new_release])
-    args.old_label = args.old_label or 'Release ' + args.old_release
-    args.new_label = args.new_label or 'Release ' + args.new_release
+    builds, labels = [], []
+    for column in args.column:
+        release, folder, *label = column.split('=', 2)
+        if release not in RELEASES:
+            parser.error('no release ' + release)
+        builds.append(Build(folder, *RELEASES[release]))
+        labels.append(label[0] if label else 'Release ' + release)
     print('.. list-table::\n   :header-rows: 1\n')
-    print('   * - Target\n     - Limit\n     - {}\n     - {}\n     - Run'.format(args.old_label, args.new_label))
-    for name, limit, (before, after), run in rows(old, new):
-        print('   * - {}\n     - {}\n     - {}\n     - {}\n     - {}'.format(name, limit, before, after, run))
+    print('   * - Target\n     - Limit\n' + ''.join('     - {}\n'.format(label) for label in labels) + '     - Run')
+    for name, limit, values, run in rows(builds):
+        print('   * - {}\n     - {}\n'.format(name, limit) + ''.join('     - {}\n'.format(value) for value in values)
+              + '     - {}'.format(run))
 
 
 if __name__ == '__main__':

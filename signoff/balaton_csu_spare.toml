@@ -115,12 +115,12 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # The top grid's share of the 2.5% drop per rail is 2.0%, from the bumps to
 # the engine pins; each engine keeps 0.5% inside.
 [power]
-# Each engine draws what the speed-grade engine's own sign-off run measured at
-# the typical corner on its workload (SRAMs at the specification's
-# estimates). The engines' timing views carry no power, so the figure is
-# given here; make balaton_csu_fast-engine-power fails where it differs from
-# the engine's run in the same build.
-macro_mw.csu_engine = 34.611
+# Each engine draws what the base engine's own sign-off run measured at the
+# typical corner on its workload (SRAMs at the specification's estimates).
+# The engines' timing views carry no power, so the figure is given here;
+# make balaton_csu_spare-engine-power fails where it differs from the
+# engine's run in the same build.
+macro_mw.csu_engine = 34.979
 # VDD, 84 bumps
 sources.VDD = [
   ["M9", 16.000, 12.000], ["M9", 16.000, 16.000], ["M9", 16.000, 20.000], ["M9", 16.000, 24.000], ["M9", 16.000, 28.000], ["M9", 24.000, 12.000], ["M9", 24.000, 16.000], ["M9", 24.000, 20.000], ["M9", 24.000, 24.000], ["M9", 24.000, 28.000],
