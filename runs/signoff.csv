@@ -89,6 +89,42 @@ balaton_csu_lp,setup_slack_ns,0.07012
 balaton_csu_lp,synth_cells,11924
 balaton_csu_lp,timed_endpoints,19135
 balaton_csu_lp,wire_length_um,395090
+balaton_csu_metal_eco,bench_cluster_interval,13.79
+balaton_csu_metal_eco,bench_engine_cycles,157
+balaton_csu_metal_eco,bench_lanes,4
+balaton_csu_metal_eco,cell_area_um2,2880.7
+balaton_csu_metal_eco,cluster_interval_lane_product,55.16
+balaton_csu_metal_eco,core_area_um2,133320
+balaton_csu_metal_eco,die_area_um2,135034
+balaton_csu_metal_eco,engine_cycles_lane_product,628
+balaton_csu_metal_eco,excepted_endpoints,4
+balaton_csu_metal_eco,exceptions,5
+balaton_csu_metal_eco,hold_slack_ns,0.013382
+balaton_csu_metal_eco,max_delays_ns,0.87
+balaton_csu_metal_eco,period_ns,0.87
+balaton_csu_metal_eco,power_mw,288.441
+balaton_csu_metal_eco,setup_slack_ns,0.042168
+balaton_csu_metal_eco,synth_cells,11931
+balaton_csu_metal_eco,timed_endpoints,19207
+balaton_csu_metal_eco,wire_length_um,399291
+balaton_csu_spare,bench_cluster_interval,13.79
+balaton_csu_spare,bench_engine_cycles,157
+balaton_csu_spare,bench_lanes,4
+balaton_csu_spare,cell_area_um2,2880.7
+balaton_csu_spare,cluster_interval_lane_product,55.16
+balaton_csu_spare,core_area_um2,133320
+balaton_csu_spare,die_area_um2,135034
+balaton_csu_spare,engine_cycles_lane_product,628
+balaton_csu_spare,excepted_endpoints,4
+balaton_csu_spare,exceptions,5
+balaton_csu_spare,hold_slack_ns,0.013382
+balaton_csu_spare,max_delays_ns,0.87
+balaton_csu_spare,period_ns,0.87
+balaton_csu_spare,power_mw,288.441
+balaton_csu_spare,setup_slack_ns,0.042168
+balaton_csu_spare,synth_cells,11931
+balaton_csu_spare,timed_endpoints,19207
+balaton_csu_spare,wire_length_um,399291
 csu_engine,bench_cluster_interval,13.79
 csu_engine,bench_engine_cycles,157
 csu_engine,bench_lanes,4
@@ -169,3 +205,35 @@ csu_engine_lp,setup_slack_ns,0.026855
 csu_engine_lp,synth_cells,42818
 csu_engine_lp,timed_endpoints,40154
 csu_engine_lp,wire_length_um,248071
+csu_engine_metal_eco,bench_cluster_interval,13.79
+csu_engine_metal_eco,bench_engine_cycles,157
+csu_engine_metal_eco,bench_lanes,4
+csu_engine_metal_eco,cell_area_um2,7458.94
+csu_engine_metal_eco,core_area_um2,13674.4
+csu_engine_metal_eco,die_area_um2,14184.4
+csu_engine_metal_eco,engine_cycles_lane_product,628
+csu_engine_metal_eco,excepted_endpoints,0
+csu_engine_metal_eco,exceptions,1
+csu_engine_metal_eco,hold_slack_ns,0.010905
+csu_engine_metal_eco,period_ns,0.87
+csu_engine_metal_eco,power_mw,34.9793
+csu_engine_metal_eco,setup_slack_ns,0.037692
+csu_engine_metal_eco,synth_cells,43295
+csu_engine_metal_eco,timed_endpoints,40333
+csu_engine_metal_eco,wire_length_um,252106
+csu_engine_spare,bench_cluster_interval,13.79
+csu_engine_spare,bench_engine_cycles,157
+csu_engine_spare,bench_lanes,4
+csu_engine_spare,cell_area_um2,7458.94
+csu_engine_spare,core_area_um2,13674.4
+csu_engine_spare,die_area_um2,14184.4
+csu_engine_spare,engine_cycles_lane_product,628
+csu_engine_spare,excepted_endpoints,0
+csu_engine_spare,exceptions,1
+csu_engine_spare,hold_slack_ns,0.010905
+csu_engine_spare,period_ns,0.87
+csu_engine_spare,power_mw,34.9788
+csu_engine_spare,setup_slack_ns,0.037692
+csu_engine_spare,synth_cells,41829
+csu_engine_spare,timed_endpoints,40331
+csu_engine_spare,wire_length_um,251929
