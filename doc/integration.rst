@@ -9,8 +9,10 @@ is 586.656 x 257.58 um with engines of 128.952 x 122.58 um. Release 1.1 has
 the same function, ports, clock and budgets on a compact outline of
 550.8 x 245.16 um with engines of 121.608 x 116.64 um (section Release 1.1
 below). Release 1.2 keeps release 1.1's outline, pins and budgets and draws
-less power (section Release 1.2). The sections after these give release
-1.0's figures. The ports, packet and record formats and
+less power (section Release 1.2), release 1.3 runs them at 870 ps (section
+Release 1.3), and release 1.4 adds raw readout on an ECO-ready base
+(section Release 1.4). The sections after these give release 1.0's
+figures. The ports, packet and record formats and
 the ordering rules are in the interface note (Balaton-CSU interface), and
 are not repeated here.
 
@@ -287,6 +289,90 @@ The worst clock slew at a tree pin is 57.2 ps at SS, 48.6 ps at TT and
 engine, against 60 ps at SS and TT. These figures of release 1.3 come from
 ``make signoff`` on a clean checkout of commit e27e273, which is release
 1.3 (the note Balaton-CSU release 1.3), and its ``make handoff-fast``.
+
+
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with raw readout, built as a change of metal and
+vias alone on an ECO-ready base. ``make handoff-metal-eco`` builds the views
+of the released block into ``build/handoff_metal_eco/``: the base top's
+routed database with the ECO'd engines' views, its GDS merged with their
+GDS, and the constraints copied at 870 ps. The clock, the outlines, every
+port's edge, layer and place, and the port budgets are release 1.3's. ``make
+csu_engine_metal_eco-pins`` compares the ECO'd engine's abstract with release
+1.1's table (153 pins, no difference), and ``make
+csu_engine_metal_eco-abstract`` finds it byte for byte the base engine's.
+Bit 17 of the control word is the readout flag (interface note, section
+Readout); with the bit clear, every record is word for word release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4 base
+     - Release 1.4
+   * - Clock period at SS
+     - 870 ps
+     - 870 ps
+     - 870 ps
+   * - Engine power at TT on the workload (estimate)
+     - 34.61 mW
+     - 34.98 mW
+     - 34.98 mW
+   * - Block power at TT on the workload (estimate)
+     - 285.41 mW
+     - 288.44 mW
+     - 288.44 mW
+   * - Engine static IR drop, VDD and VSS
+     - 0.23% and 0.24%
+     - 0.23% and 0.23%
+     - 0.23% and 0.23%
+   * - Top static IR drop, bumps to engine pins, VDD and VSS
+     - 0.77% and 1.16%
+     - 0.78% and 1.18%
+     - 0.78% and 1.18%
+   * - Engines' mean register insertion from the clk pin, SS
+     - 236.58 ps
+     - 243.40 ps
+     - 243.43 ps
+   * - Engine clock pins reached in the routed top, SS
+     - 286.4 to 287.3 ps
+     - 294.1 to 296.4 ps
+     - 294.1 to 296.4 ps
+
+The base engine's registers count the 59 spare flops, which hang on the
+free-running tree, and their mean insertion rose by 6.8 ps at SS; the top's
+registers are balanced to the new mean. Flat timing of the released block
+(``make flat-timing-metal_eco``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top registers, least, mean and most (ps)
+     - Engine registers, least to most (ps)
+     - Engine means (ps)
+   * - SS
+     - 543.0, 548.0, 556.9
+     - 528.0 to 578.1
+     - 541.8 to 544.2
+   * - FF
+     - 328.0, 332.8, 340.1
+     - 322.2 to 354.5
+     - 330.0 to 332.5
+
+Flat setup at SS is +27.6 ps and flat hold at FF +10.8 ps, in both modes.
+The worst clock slew at a tree pin is 48.9 ps at SS (the top's
+``clk_trunk_east_buf/A``), 40.4 ps at TT and 36.7 ps at FF, against 60 ps at
+SS and TT; the clock inputs of the SRAM gates read 11.7 to 25.0 ps at SS.
+The latest engine register arrivals are SRAM clock pins, which the base's
+gate feed buffers put up to 33.8 ps after the engine registers' mean. These
+figures of release 1.4 come from ``make signoff`` on a clean checkout of
+commit 125e4d9, which is release 1.4 (the note Balaton-CSU release 1.4), and
+its ``make handoff-metal-eco``, whose 27 files read back.
 
 
 Pins

@@ -1215,10 +1215,12 @@ in the west fence and two columns of eight in the east one, 24 groups
 joins its fence. The largest distance from a placed cell to the nearest group,
 which holds every kind, is given for each routed base in ``runs/spare.rst``.
 
-A clocked spare flop costs about 1.2 uW at 870 ps (release 1.1's 1.11 uW
-scaled by 943/870), so the engine's 59 take about 0.07 mW of its 2.19 mW of
-headroom (36.8 against 34.61 mW), and the block's 8 x 59 + 24 = 496 take about
-0.6 mW of its 17.6 mW.
+The plan took a clocked spare flop at about 1.2 uW at 870 ps (release 1.1's
+1.11 uW scaled by 943/870), which would put the engine's 59 at 0.07 mW of its
+2.19 mW of headroom (36.8 against 34.61 mW). Measured on the base, the 59
+spare flops draw 1.44 uW each in their own cells, and the tree that reaches
+them draws 0.29 mW more than release 1.3's, so the base engine draws
+0.37 mW more in all, 34.98 mW (``runs/spare.rst``).
 
 The feed of ``u_tmpl_a``'s SRAM gate ran about 60 um from its driving buffer
 in release 1.3, and its clock input read 57.2 ps of slew at SS against the

@@ -129,6 +129,44 @@ The proof stands in two steps instead:
 - the ECO netlist against that synthesized netlist: the sign-off command's
   equivalence check in the ECO level's whole run (``files.synth``).
 
+The readout case
+----------------
+
+The readout case (``readout/0002-model-and-cases.patch``, 2,190 beats, 310
+records) passes on the patched RTL at both levels and fails on release
+1.3's RTL at the first cluster after the bit is set (``BENCH FAIL tag 38
+word 0``). Every locked case comes out of the patched generator byte for
+byte as committed. The sign-off command allows 12 bench runs, so the case is
+played after the saturation case in one run (``+test=saturation,readout``).
+Bench runs of the case at the engine level on hand-made mutants of the
+patched RTL, in a scratch copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Result
+   * - readout loaded on every register write
+     - killed (threshold words with bit 17 set after a control word)
+   * - ``data[16]`` or ``data[18]`` for ``data[17]``
+     - killed
+   * - readout term removed from ``capture_flagged``
+     - killed
+   * - term after the decision register (status alone flagged)
+     - killed (a 2-row record with the hits length)
+   * - readout loaded from ``data[27:17]`` ORed
+     - killed (a control word with reserved bits set)
+   * - ``x_split`` cleared under readout
+     - killed
+   * - reset value 1, no reset, cleared by a framing error
+     - not seen at the ports; the first two are proved
+       (``proofs/README.rst``, section On raw readout)
+
+A first version of the case, which set the bit only through the usual
+register packet, let the first mutant survive; the case then gained the
+threshold words, the reserved bits and a control word in a packet that ends
+early.
+
 Record runs
 -----------
 

@@ -70,3 +70,15 @@ release_1.2_rebuilt_8553c96,csu_engine_lp,layout,,,,,,,fast.rst
 release_1.3_csu_engine_fast,csu_engine_fast,signoff,26.5,0,13.1,0,0,7371.2,fast.rst
 release_1.3_balaton_csu_fast,balaton_csu_fast,signoff,58.7,0,13.6,0,0,2814.7,fast.rst
 release_1.0_frozen_retry_1.3,balaton_csu_eco,frozen,,,,,,,release_1.0.rst
+spare_engine_first,csu_engine_spare,survey,21.8,0,,,,,spare.rst
+spare_engine_hold_margin,csu_engine_spare,survey,27.6,0,11.7,,,,spare.rst
+spare_top_first,balaton_csu_spare,survey,7.5,0,,,,,spare.rst
+spare_top_hold_margin,balaton_csu_spare,survey,45.4,0,10.9,,,,spare.rst
+release_1.3_rebuilt_4fa43ab,csu_engine_fast,layout,,,,,,,spare.rst
+spare_engine_record,csu_engine_spare,signoff,37.7,0,10.9,0,0,7458.9,spare.rst
+spare_top_record,balaton_csu_spare,signoff,42.2,0,13.4,0,0,2880.7,spare.rst
+metal_eco_first,csu_engine_metal_eco,eco,,,,,,,metal_eco.rst
+metal_eco_engine,csu_engine_metal_eco,survey,27.6,0,11.7,,0,,metal_eco.rst
+metal_eco_equiv_direct,csu_engine_metal_eco,equiv,,,,,,,metal_eco.rst
+metal_eco_engine_record,csu_engine_metal_eco,signoff,37.7,0,10.9,0,0,7458.9,metal_eco.rst
+metal_eco_top_record,balaton_csu_metal_eco,signoff,42.2,0,13.4,0,0,2880.7,metal_eco.rst
