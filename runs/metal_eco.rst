@@ -248,3 +248,23 @@ Layout checks of the ECO'd block
 - ``make proofs-readout``: the speed grade's proofs on the readout copy and
   the readout register's reset proof (``readout_set`` and ``readout_free``
   proved by induction, ``readout_sticky`` failing as it must).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_JOBS=3`` on a clean checkout of 125e4d9 at
+``/work/<clone>`` with the locked files beside it, in an empty build folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS csu_engine_spare: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS csu_engine_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS balaton_csu_spare: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS balaton_csu_metal_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   make signoff: no level or check failed (each level's verdict ends its run's log)
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 1:43:32
+
+Its DEF, GDS, netlists, views and the readout RTL's synthesized netlist are
+byte for byte those of the record runs' build. ``make handoff-metal-eco
+handoff-metal-eco-check`` in its build folder afterwards: 27 files, read
+back.

@@ -82,3 +82,7 @@ metal_eco_engine,csu_engine_metal_eco,survey,27.6,0,11.7,,0,,metal_eco.rst
 metal_eco_equiv_direct,csu_engine_metal_eco,equiv,,,,,,,metal_eco.rst
 metal_eco_engine_record,csu_engine_metal_eco,signoff,37.7,0,10.9,0,0,7458.9,metal_eco.rst
 metal_eco_top_record,balaton_csu_metal_eco,signoff,42.2,0,13.4,0,0,2880.7,metal_eco.rst
+release_1.4_csu_engine_spare,csu_engine_spare,signoff,37.7,0,10.9,0,0,7458.9,metal_eco.rst
+release_1.4_balaton_csu_spare,balaton_csu_spare,signoff,42.2,0,13.4,0,0,2880.7,metal_eco.rst
+release_1.4_csu_engine_metal_eco,csu_engine_metal_eco,signoff,37.7,0,10.9,0,0,7458.9,metal_eco.rst
+release_1.4_balaton_csu_metal_eco,balaton_csu_metal_eco,signoff,42.2,0,13.4,0,0,2880.7,metal_eco.rst
