@@ -36,7 +36,10 @@ release run, and stopped the same way (``OPEN  frozen  0 of 1 items passed,
 9 s``, "frozen.start is the final layout itself"). After release 1.3's
 release run it was made once more with sign-off 1.6d on the working build of
 commit 8ebcbe7, with the same stop (``OPEN  frozen  0 of 1 items passed,
-9 s``).
+9 s``). After release 1.4's release run it was made again with sign-off
+1.6d on the working build of commit 886889c, with the same stop (``OPEN
+frozen  0 of 1 items passed, 9 s``, "frozen.start is the final layout
+itself").
 
 First release call, commit 1fbe435 (failed)
 --------------------------------------------
