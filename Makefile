@@ -260,8 +260,9 @@ csu_engine-gate: $(ENGINE)/place.odb
 # SIGN-OFF OF A RELEASE
 # make signoff rebuilds release 1.4 (the ECO-ready base, spare/spare.mk, and
 # the metal-only ECO on it, readout/readout.mk), make signoff-1.3 release
-# 1.3 (the speed-grade levels, fast/fast.mk), make signoff-1.2 release 1.2 (the low-power levels, lp/lp.mk), make
-# signoff-1.1 release 1.1 (the compact levels, compact.mk) and make
+# 1.3 (the speed-grade levels, fast/fast.mk), make signoff-1.2 release 1.2
+# (the low-power levels, lp/lp.mk), make signoff-1.1 release 1.1 (the
+# compact levels, compact.mk) and make
 # signoff-1.0 release 1.0 (the frozen levels and the ECO'd ones), each to
 # GDS from the committed files. Each runs the whole sign-off of every
 # level and the project's own checks, and fails if any of them fails. Each

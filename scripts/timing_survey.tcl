@@ -289,7 +289,7 @@ if {[info exists ::env(SURVEY_ENDPOINTS)]} {
     set count 0
     foreach inst [$block getInsts] {
       if {![string match $pattern [$inst getName]] || [$inst findITerm D] eq "NULL"} continue
-      set slack [get_property [get_pins [get_full_name [get_cells -quiet [$inst getName]]]/D] slack_$delay_path]
+      set slack [get_property [sta::find_pin "[$inst getName]/D"] slack_$delay_path]
       incr count
       if {$slack < $worst} { set worst $slack }
     }
