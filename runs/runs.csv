@@ -87,3 +87,7 @@ release_1.4_balaton_csu_spare,balaton_csu_spare,signoff,42.2,0,13.4,0,0,2880.7,m
 release_1.4_csu_engine_metal_eco,csu_engine_metal_eco,signoff,37.7,0,10.9,0,0,7458.9,metal_eco.rst
 release_1.4_balaton_csu_metal_eco,balaton_csu_metal_eco,signoff,42.2,0,13.4,0,0,2880.7,metal_eco.rst
 release_1.0_frozen_retry_1.4,balaton_csu_eco,frozen,,,,,,,release_1.0.rst
+spare_clock_pins_first,csu_engine_spare,clock,,,,,,,spare.rst
+spare_allow_trial,csu_engine_spare,structure,,,,,,,spare.rst
+spare_engine_trial_stopped,csu_engine_spare,signoff,,,,,,,spare.rst
+metal_eco_engine_trial_stopped,csu_engine_metal_eco,signoff,,,,,,,spare.rst

@@ -182,6 +182,22 @@ Checks
 - Timing surveys, hold rule: engine +51.9 ps, top +45.7 ps (pass). FF in
   the engine alone: +11.7 ps.
 
+Stopped runs
+------------
+
+- A plain whole run of ``csu_engine_spare`` on the first base layout was
+  stopped by hand after 16 checks had passed (structure, LVS and the rest),
+  when the hold rule's failure called for a new layout; its folder was used
+  again by the next run.
+- A second plain whole run of ``csu_engine_spare`` (on the final base) and
+  one of ``csu_engine_metal_eco`` were stopped by hand after their timing,
+  frozen, LVS and equivalence checks had passed, to start the record runs at
+  once; the readout case's patch was then extended, which changes the ECO
+  level's bench runs.
+- The first run of the base levels' layout checks was stopped when the base
+  top was laid out again with the hold repair's margin; the checks were run
+  again on the final top.
+
 Record runs
 -----------
 
