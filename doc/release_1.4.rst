@@ -19,8 +19,11 @@ the ECO on the base engine to GDS from the committed files, ran the whole
 run of each of the four levels under the release bars and every project
 check, and ended with status 0 after 1 h 43 min 32 s. Its layouts, views and
 GDS are byte for byte those of the record runs (``runs/spare.rst``,
-``runs/metal_eco.rst``). The commits after 125e4d9 change documents and run
-records alone (README, ``doc/``, ``runs/``), as ``git diff --stat`` lists.
+``runs/metal_eco.rst``). The commits after 125e4d9 change, as ``git diff
+--stat`` lists, the README, ``doc/``, ``runs/``, a comment of the Makefile
+and ``scripts/timing_survey.tcl``, whose named-endpoint query
+(``SURVEY_ENDPOINTS``, which ``make signoff`` does not set) now finds its
+pins by name; its reports of the ECO'd engine are byte for byte as before.
 
 What 1.4 contains
 -----------------
