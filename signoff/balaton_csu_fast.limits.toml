@@ -7,6 +7,8 @@ kit = "asap7"
 cells = 26000
 
 [limits]
+# The size check's bar is cells times size_ratio, so this holds it at the ceiling above.
+size_ratio = 1.0
 # 2.5% per rail shared between levels: 2.0% in the top grid, 0.5% inside each partition.
 ir_drop_pct = 2.0
 

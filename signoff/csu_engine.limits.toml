@@ -5,6 +5,8 @@ kit = "asap7"
 cells = 52000
 
 [limits]
+# The size check's bar is cells times size_ratio, so this holds it at the ceiling above.
+size_ratio = 1.0
 # 2.5% per rail shared between levels: 0.5% inside the partition, 2.0% in the top grid.
 ir_drop_pct = 0.5
 
