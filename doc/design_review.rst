@@ -901,9 +901,9 @@ and release 1.3's routed engine, with bench runs of its own on a copy.
      - minor
      - The interface note states the rate from these counts: sustained
        readout of clusters that search faster than their record streams
-       runs at one cluster per 2r + 2 cycles. The goals are judged with the
-       flag clear, and removing the idle cycle would change the top's RTL,
-       which this release keeps.
+       runs at about one cluster per 2r + 2 cycles. The goals are judged
+       with the flag clear, and removing the idle cycle would change the
+       top's RTL, which this release keeps.
      - Not run by a project case: the readout case measures no rate
    * - V3
      - A clocked spare flop draws more than the plan's 1.2 uW: an idle

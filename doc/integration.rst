@@ -520,9 +520,14 @@ Reset
 registered fan-out, with one stage at the top and one at each engine's
 boundary. Its minimum length is 8 rising edges of ``clk`` with ``rst_n`` low.
 The SDC gives it no input delay. Its path to the synchronizer is held to
-one period (943 ps) and has no hold check. ``in_ready`` and ``out_valid`` are
-low during reset and until the engines have left it, and ``in_ready`` first
-rises no earlier than 6 cycles after ``rst_n`` rises.
+one period (943 ps; 870 ps from release 1.3) and has no hold check.
+``in_ready`` and ``out_valid`` are low from the third rising edge of ``clk``
+with ``rst_n`` low (the fourth where the synchronizer misses the first) until
+the engines have left reset. A beat taken before then is lost with the rest
+of the unit's state, and a record cut by reset ends without ``out_last``.
+``in_ready`` stays low through the fifth rising edge of ``clk`` after
+``rst_n`` rises and rises at the sixth, or the seventh where the synchronizer
+misses the first.
 
 Start after reset
 -----------------
@@ -562,7 +567,8 @@ packet type, port, memory or register address is added.
      - 0
      - 0
    * - Second threshold S
-     - Norm table word {axis, bin, 0} of each axis and bin
+     - Norm table word {axis, bin, s}, with s = (n - 1) mod 4 (columns) or
+       (n - 1) mod 2 (rows) for an axis of length n
      - 47:20
      - Kept, but invalid until the configuration is reloaded
      - 0

@@ -25,7 +25,8 @@ Ports
      - in
      - 1
      - west
-     - Core clock, 943 ps in functional mode, 10 ns in scan shift.
+     - Core clock, 943 ps in functional mode (870 ps from release 1.3),
+       10 ns in scan shift.
    * - ``rst_n``
      - in
      - 1
@@ -114,7 +115,9 @@ two, so the unit takes at most one data beat every two cycles. A full 8-row
 cluster (9 beats) takes 17 cycles of the word bus. With ``LANES`` = 8 and
 ``out_ready`` high the unit takes one cluster every 20 cycles or better in
 steady state, and an engine finishes the search of any cluster in at most
-160 cycles. Both figures scale by 8 / ``LANES``.
+160 cycles. Both figures scale by 8 / ``LANES``. The unit is built with
+``LANES`` = 4, so the bounds are one cluster every 40 cycles and 320 cycles
+of search.
 
 Packets
 -------
@@ -224,7 +227,8 @@ Configuration header
 Data beats follow, each with two 64-bit words: ``in_data[63:0]`` is written
 first, at address start + 2i for beat i, and ``in_data[127:64]`` at
 start + 2i + 1. With an odd count the upper word of the last beat is ignored.
-``in_last`` must be set on beat ceil(count / 2) and on no other beat.
+``in_last`` must be set on the last data beat, i = ceil(count / 2) - 1, and on
+no other beat.
 
 The address of word n is start + n, computed without wrap. A word whose
 address lies past the end of its target is dropped and the rest of the packet
@@ -281,6 +285,11 @@ Engine registers
      - 27:0
      - 0
      - Largest residual that passes the cut, per axis and bin
+   * - {axis, bin[3:0]} (0 to 31)
+     - threshold
+     - 63:28
+     - 0
+     - reserved
    * - 32
      - control
      - 15:0
@@ -330,10 +339,11 @@ configured flag, a cluster sees the readout flag of the last control word
 written, and a unit that is reset and configured with bit 17 clear behaves
 as release 1.3.
 
-A readout record of r rows takes 2r + 1 cycles on the output, one word a
-cycle. Its cluster takes 1 + r beats at the input, one every two cycles,
-which is 2r + 2 cycles, so the output keeps up and readout does not change
-the unit's rate.
+A record of n words takes n + 1 cycles of the output, since the merger turns
+to the next engine a cycle after the last word. A flagged or readout record
+of r rows therefore takes 2r + 2 cycles against 2r + 1 for its cluster at the
+input, and sustained readout of tall clusters runs at about one cluster per
+2r + 2 cycles.
 
 Writing a configuration packet is complete only when it ends with a write to
 the control word, so the builder sends templates, norm table and thresholds
@@ -501,13 +511,19 @@ included, but they count as invalid until a configuration ends with a control
 word, so the whole configuration is reloaded after every reset and after every
 scan test.
 
-During reset and until the engines have left it, ``in_ready`` and
-``out_valid`` are low. ``in_ready`` first rises no earlier than 6 cycles after
-``rst_n`` rises. A beat offered before that is not taken, and stays offered
-until it is. After reset the input drops beats up to and including the first
-``in_last`` without a record, so that a builder that was in the middle of a
-packet is resynchronized. The builder sends a null packet first after every
-reset, so no real packet is lost to this.
+``in_ready`` and ``out_valid`` are low from the third rising edge of ``clk``
+with ``rst_n`` low (the fourth where the synchronizer misses the first) until
+the engines have left reset. A beat taken before then is lost with the rest
+of the unit's state. Reset overrides the handshake: ``out_valid`` falls at the
+third rising edge with ``rst_n`` low also in the middle of a record, which
+then ends without ``out_last``. ``in_ready`` stays low through the fifth
+rising edge of ``clk`` after ``rst_n`` rises and rises at the sixth, or the
+seventh where the synchronizer misses the first. A beat offered before that
+is not taken, and stays offered until it is. After reset the input drops
+beats up to and including the first ``in_last`` without a record, so that a
+builder that was in the middle of a packet is resynchronized. The builder
+sends a null packet first after every reset, so no real packet is lost to
+this.
 
 Scan
 ----

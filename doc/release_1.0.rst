@@ -112,7 +112,7 @@ it differs). Timing through the SRAMs, power and IR drop are estimates.
      - reported
      - 352.1 mW, engines and SRAMs included (350.6 mW)
    * - Engine cells synthesized, top logic cells
-     - bars 78,000 and 39,000
+     - estimates 26,000 and 13,000; bars 52,000 and 26,000
      - 46,539 and 11,924 (45,877 and 11,924)
    * - Outline, engine and top
      - 15,807 and 151,111 um2
@@ -185,7 +185,7 @@ specification's SRAM power estimates, so they are estimates.
      - DRC, LVS and routing checks pass, 0 router violations; ECO DRC, LVS and routing checks pass, 0 router violations
      - engine; ECO engine
    * - Engine cells, synthesized
-     - plan 52,000, bar 78,000
+     - estimate 26,000, bar 52,000
      - 45,877; ECO 46,539
      - engine; ECO engine
    * - Engine outline
@@ -241,7 +241,7 @@ specification's SRAM power estimates, so they are estimates.
      - DRC, LVS and routing checks pass, 0 router violations; ECO DRC, LVS and routing checks pass, 0 router violations
      - top; ECO top
    * - Top logic cells, synthesized
-     - plan 26,000, bar 39,000
+     - estimate 13,000, bar 26,000
      - 11,924
      - top
    * - Top outline

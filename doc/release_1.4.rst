@@ -233,6 +233,8 @@ Departures, said plainly
   folder, and its GDS differs only in the engines' metal.
 - The top record runs were started before the engines' runs had passed, so
   their levels checks failed; the release run judged them again.
-- The interface note's rate for readout is 2r + 2 output cycles against
-  2r + 1 input cycles (review row V2), not the plan's even match, and no
-  project case measures a sustained readout rate.
+- The interface note's rate for readout: a flagged or readout record of r
+  rows takes 2r + 2 output cycles against 2r + 1 for its cluster at the
+  input, so sustained readout of tall clusters runs at about one cluster per
+  2r + 2 cycles (review row V2), not the plan's even match. No project case
+  measures a sustained readout rate.

@@ -522,11 +522,13 @@ carries M there). The axis passes when V <= 0 or when
 
   m(V) * m_det * 2^(e(V) + e_det) <= m_num * 2^(e_num),
 
-with V, num and det normalized at the wide width (V needs no truncation). The
-cluster is flagged when either axis fails or has no result, or, from release
-1.4, when the readout flag is set (section ECO-ready base and raw readout
-(release 1.4)). A flagged cluster's record carries its map read back from
-``u_map``. The status of a job
+with V, num and det normalized at the wide width (V needs no truncation).
+The cut applies to the fit that the axis chose: an axis that keeps one hit is
+cut on its one-hit residual, even where a two-hit fit of that axis would
+pass. The cluster is flagged when either axis fails or has no result, or,
+from release 1.4, when the readout flag is set (section ECO-ready base and
+raw readout (release 1.4)). A flagged cluster's record carries its map read
+back from ``u_map``. The status of a job
 is decided in this order: malformed, unconfigured, zero charge (or full scale
 only, see Change after closure), then the search.
 
