@@ -46,8 +46,9 @@ interval of 13.79 cycles (55 lane-cycles against the limit of 160) and a
 longest search stage of 157 cycles (628 lane-cycles against 1,280), and the
 loop from template address to dependent address is 15 cycles against 16.
 
-The engine is 1.8 times the plan's estimate and stays under the sign-off's
-size ceiling of 78,000 cells. The floorplan follows the synthesized area: at
+The engine is 1.8 times the plan's estimate and stayed under the size
+check's bar of that time, 78,000 cells (the bar is 52,000 since the locked
+limits set it at their cells, ``runs/size_bar.rst``). The floorplan follows the synthesized area: at
 56% utilization the engine core is about 128 by 122 um instead of the plan's
 100 by 95 um.
 

@@ -39,7 +39,13 @@ commit 8ebcbe7, with the same stop (``OPEN  frozen  0 of 1 items passed,
 9 s``). After release 1.4's release run it was made again with sign-off
 1.6d on the working build of commit 886889c, with the same stop (``OPEN
 frozen  0 of 1 items passed, 9 s``, "frozen.start is the final layout
-itself").
+itself"). Once more with sign-off 1.6d, on a new machine, on the working
+build of commit e3da1b3 (the locked limits copied again, with the size
+check's bar at the limits' cells; release 1.0's layouts rebuilt there by
+``make balaton_csu-eco``), with the same stop (``OPEN  frozen  0 of 1 items
+passed, 3 s``, "frozen.start is the final layout itself"); ``make
+balaton_csu-eco-unchanged`` in that build passed ("the DEF and netlist of
+build/eco/balaton_csu are the frozen top's").
 
 First release call, commit 1fbe435 (failed)
 --------------------------------------------

@@ -91,3 +91,21 @@ spare_clock_pins_first,csu_engine_spare,clock,,,,,,,spare.rst
 spare_allow_trial,csu_engine_spare,structure,,,,,,,spare.rst
 spare_engine_trial_stopped,csu_engine_spare,signoff,,,,,,,spare.rst
 metal_eco_engine_trial_stopped,csu_engine_metal_eco,signoff,,,,,,,spare.rst
+release_1.0_frozen_retry_size_bar,balaton_csu_eco,frozen,,,,,,,release_1.0.rst
+size_bar_csu_engine,csu_engine,size,,,,,,,size_bar.rst
+size_bar_csu_engine_eco,csu_engine_eco,size,,,,,,,size_bar.rst
+size_bar_csu_engine_compact,csu_engine_compact,size,,,,,,,size_bar.rst
+size_bar_csu_engine_lp,csu_engine_lp,size,,,,,,,size_bar.rst
+size_bar_csu_engine_fast,csu_engine_fast,size,,,,,,,size_bar.rst
+size_bar_csu_engine_spare,csu_engine_spare,size,,,,,,,size_bar.rst
+size_bar_csu_engine_metal_eco,csu_engine_metal_eco,size,,,,,,,size_bar.rst
+size_bar_balaton_csu,balaton_csu,size,,,,,,,size_bar.rst
+size_bar_balaton_csu_eco,balaton_csu_eco,size,,,,,,,size_bar.rst
+size_bar_balaton_csu_compact,balaton_csu_compact,size,,,,,,,size_bar.rst
+size_bar_balaton_csu_lp,balaton_csu_lp,size,,,,,,,size_bar.rst
+size_bar_balaton_csu_fast,balaton_csu_fast,size,,,,,,,size_bar.rst
+engine_unit_sizes,csu_engine_fast,synth,,,,,,,size_bar.rst
+size_bar_release_csu_engine_spare,csu_engine_spare,signoff,37.7,0,10.9,0,0,7458.9,size_bar.rst
+size_bar_release_csu_engine_metal_eco,csu_engine_metal_eco,signoff,37.7,0,10.9,0,0,7458.9,size_bar.rst
+size_bar_release_balaton_csu_spare,balaton_csu_spare,signoff,42.2,0,13.4,0,0,2880.7,size_bar.rst
+size_bar_release_balaton_csu_metal_eco,balaton_csu_metal_eco,signoff,42.2,0,13.4,0,0,2880.7,size_bar.rst

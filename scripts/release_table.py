@@ -169,6 +169,31 @@ def rows(builds):
         return check_log(build, build.engine_dir, 'clock_gates', r'clock gates: (\d+) gates, (\d+) SRAMs',
                          lambda values: '{} gates, {} SRAMs'.format(*values[-1]) if values else 'not found')
 
+    def size(attr):
+        # The size check's count (buffers and ties aside) against its bar,
+        # beside the synthesized netlist's whole count.
+        def one(build):
+            report = getattr(build, attr)
+            if report is None:
+                return 'not run'
+            text = item(report, 'size', 'cells')
+            match = re.match(r'(\d+) cells \(at most (\d+)\)', text or '')
+            status = report['checks'].get('size', {}).get('status')
+            if match is None or status is None or 'synth_cells' not in report['values']:
+                return 'not found'
+            return '{:,} ({:,} counted, bar {:,}; {})'.format(int(report['values']['synth_cells']),
+                                                          int(match.group(1)), int(match.group(2)),
+                                                          status.upper())
+        return both(one)
+
+    def unit(build):
+        if build.engine is None or build.top is None:
+            return 'not run'
+        engine, top = build.engine['values'].get('synth_cells'), build.top['values'].get('synth_cells')
+        if engine is None or top is None:
+            return 'not found'
+        return '{:,} (8 x {:,} + {:,})'.format(int(8 * engine + top), int(engine), int(top))
+
     table = [
         ('Verdict, engine', 'SIGNOFF PASS', both(lambda build: verdict(build.engine)), 'engine'),
         ('Clock period, SS (func)', 'releases 1.0 to 1.2: 943 ps; 1.3 and 1.4: 870 ps',
@@ -188,6 +213,7 @@ def rows(builds):
          both(gates), 'checks'),
         ('Engine SLVT share', '<= 32% of cells', slvt('engine_dir'), 'checks'),
         ('Engine mutants caught, all and control', '>= 85% and >= 70%', mutants('engine', '{:.1f}%'), 'engine'),
+        ('Engine cells, synthesized', 'estimate 26,000; bar 52,000, buffers and ties aside', size('engine'), 'engine'),
         ('Verdict, top', 'SIGNOFF PASS', both(lambda build: verdict(build.top)), 'top'),
         ('Top setup slack, SS (func)', '>= 0', level('top', 'setup_slack_func_SS_ns', '{:+.1f} ps', 1000), 'top'),
         ('Top hold slack, FF (func)', '>= 0', level('top', 'hold_slack_func_FF_ns', '{:+.1f} ps', 1000), 'top'),
@@ -200,6 +226,8 @@ def rows(builds):
         ('Top clock slew at registers, TT', '<= 60 ps', level('top', 'clock_slew_ps', '{:.1f} ps'), 'top'),
         ('Top power, TT (estimate)', '1.2: <= 280 mW; 1.3 and 1.4: <= 303 mW', level('top', 'power_mw', '{:.1f} mW'), 'top'),
         ('Top mutants caught, all and control', '>= 85% and >= 70%', mutants('top', '{:.0f}%'), 'top'),
+        ('Top logic cells, synthesized', 'estimate 13,000; bar 26,000, buffers and ties aside', size('top'), 'top'),
+        ('Unit cells, synthesized (eight engines and the top)', 'estimate about 221,000', both(unit), 'engine, top'),
         ('Flat timing, both levels, both modes', '>= 0', both(flat), 'checks'),
         ('Clock slew at every tree pin, TT (flat)', '<= 60 ps', both(slew, 'TT'), 'checks'),
         ('Clock slew at every tree pin, SS (flat)', 'release 1.1: <= 60 ps', both(slew, 'SS'), 'checks'),
