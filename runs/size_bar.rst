@@ -135,6 +135,15 @@ for the two tops in that build folder afterwards: lock and size pass,
 ``synth_cells`` 11,931 at both. Every other figure of the README's table
 that these runs give equals release 1.4's release run at 125e4d9.
 
+Release 1.3 was judged whole in the same way: ``make signoff-1.3
+SIGNOFF_JOBS=2`` on another clean checkout of e3da1b3 ended with status 0
+after 59 min (3,539 s), ``csu_engine_fast`` SIGNOFF PASS under the release
+bars with 29 checks passed (size: "41738 cells (at most 52000)") and
+``balaton_csu_fast`` with 30 ("11928 cells (at most 26000)"). Its table
+figures equal release 1.3's release run at e27e273 (setup +26.5 and
++58.7 ps, hold +13.1 and +13.6 ps). The two calls ran side by side on the
+15 cores for most of an hour, with the load near 20.
+
 Against the requirements' estimates
 -----------------------------------
 
