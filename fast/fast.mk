@@ -81,10 +81,11 @@ $(eval $(call top_layout,$(FAST_TOP),$(FAST_ENGINE),$(TOP_FAST_SETTINGS),balaton
 
 # UNIT SIZES
 # The speed-grade engine synthesized once more with the same settings but
-# its units kept as modules, for the cells of each unit (runs/size_bar.rst).
-# The kept boundaries cost cells against the flat netlist that the layouts
-# use, and the register block's exception from the inferred gates names no
-# register there.
+# its units kept as modules, so that synthesis's cell report (synth.cells)
+# gives the cells and area of each unit (runs/size_bar.rst). The kept
+# boundaries cost cells against the flat netlist that the layouts use, and
+# the register block's exception from the inferred gates names no register
+# there.
 FAST_UNITS := $(FAST)/units
 ENGINE_UNITS := csu_ingest csu_projection csu_correlator csu_tracker csu_solver csu_result csu_engine_regs csu_template_addr
 .PHONY: csu_engine_fast-units
@@ -94,7 +95,6 @@ csu_engine_fast-units: $(FAST)/tree.done
 	CSU_PERIOD_PS=$(FAST_PERIOD_PS) SYNTH_EFFORT=$(FAST_SYNTH_EFFORT) SYNTH_GATE_BITS=$(LP_GATE_BITS) SYNTH_GATE_EXCEPT="$(LP_GATE_EXCEPT)" \
 	  SYNTH_TOP=csu_engine SYNTH_OUT=$(FAST_UNITS) SYNTH_FILES="$(fast_rtl)" SYNTH_BLACKBOXES="" SYNTH_KEEP="$(ENGINE_UNITS)" \
 	  SYNTH_SDC=constraints/csu_engine_func.sdc $(SYNTH_RUN) > $(FAST_UNITS)/synth.log 2>&1
-	python3 scripts/unit_cells.py $(FAST_UNITS)/synth.v --top csu_engine | tee $(FAST_UNITS)/units.txt
 
 # EQUIVALENCE
 # The routed engine against the speed-grade RTL, with the synthesis's hints

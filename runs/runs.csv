@@ -111,3 +111,5 @@ size_bar_release_balaton_csu_spare,balaton_csu_spare,signoff,42.2,0,13.4,0,0,288
 size_bar_release_balaton_csu_metal_eco,balaton_csu_metal_eco,signoff,42.2,0,13.4,0,0,2880.7,size_bar.rst
 size_bar_release_csu_engine_fast,csu_engine_fast,signoff,26.5,0,13.1,0,0,7371.2,size_bar.rst
 size_bar_release_balaton_csu_fast,balaton_csu_fast,signoff,58.7,0,13.6,0,0,2814.7,size_bar.rst
+size_bar_tops_without_views,balaton_csu_spare,size,,,,,,,size_bar.rst
+reset_edges_probe,balaton_csu,rtl,,,,,,,reset_edges.rst

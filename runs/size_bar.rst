@@ -23,8 +23,12 @@ for each level, one call at a time, on the working build of e3da1b3 on a new
 machine with an empty build folder. The synthesized netlists were rebuilt
 from the committed files by the levels' ``-synth`` targets (and
 ``build/readout/synth/synth.v``). The top's size check reads the engines'
-Liberty views, so the engine layouts of the earlier levels were rebuilt
-first (``make balaton_csu-eco``, ``csu_engine_compact-views``,
+Liberty views: the first calls for ``balaton_csu_spare`` and
+``balaton_csu_metal_eco``, made before any engine was laid out, failed
+("ERROR size 0 of 1 items passed", "corner SS: there is no file
+build/spare/csu_engine/views/csu_engine_SS.lib", and the same for
+``build/readout``). The engine layouts of the earlier levels were therefore
+rebuilt first (``make balaton_csu-eco``, ``csu_engine_compact-views``,
 ``csu_engine_lp-views``, ``csu_engine_fast-views``). The release 1.4 tops
 were judged in the whole runs of the release run below.
 
@@ -156,22 +160,65 @@ readout RTL synthesizes to 43,295. The top's logic is 11,931 against 13,000
 378,940.
 
 ``make csu_engine_fast-units`` synthesizes release 1.3's engine RTL once more
-with the same settings but its units kept as modules, and counts the cells
-of each (``scripts/unit_cells.py``). Two calls gave the same netlist byte for
-byte.
+with the same settings but its units kept as modules; synthesis's cell report
+(``build/fast/units/synth.cells``) then gives each module's own cells and
+area. Two calls gave the same netlist byte for byte. From that report (the
+tracker's total adds the correlator, solver and template address unit that
+it holds; the engine's own area holds the four SRAMs, 2,407.9 um2):
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   module                    own    cells  registers   share
-   csu_engine                225    45136       7955  100.0%
-   csu_tracker              8508    29999       4207   66.5%
-   csu_solver              16593    16593       1707   36.8%
-   csu_result               6791     6791        893   15.0%
-   csu_correlator           4833     4833        647   10.7%
-   csu_engine_regs          3358     3358        943    7.4%
-   csu_projection           3115     3115        847    6.9%
-   csu_ingest               1648     1648        976    3.7%
-   csu_template_addr          65       65         16    0.1%
+   * - Module
+     - Own cells
+     - With the modules below
+     - Share of 45,136
+     - Own area (um2)
+   * - ``csu_engine``
+     - 225
+     - 45,136
+     - 100%
+     - 2,442.5
+   * - ``csu_tracker``
+     - 8,508
+     - 29,999
+     - 66.5%
+     - 1,271.1
+   * - ``csu_solver``
+     - 16,593
+     - 16,593
+     - 36.8%
+     - 2,305.5
+   * - ``csu_result``
+     - 6,791
+     - 6,791
+     - 15.0%
+     - 943.8
+   * - ``csu_correlator``
+     - 4,833
+     - 4,833
+     - 10.7%
+     - 657.4
+   * - ``csu_engine_regs``
+     - 3,358
+     - 3,358
+     - 7.4%
+     - 495.4
+   * - ``csu_projection``
+     - 3,115
+     - 3,115
+     - 6.9%
+     - 455.4
+   * - ``csu_ingest``
+     - 1,648
+     - 1,648
+     - 3.7%
+     - 364.5
+   * - ``csu_template_addr``
+     - 65
+     - 65
+     - 0.1%
+     - 8.7
 
 The kept boundaries cost 3,307 cells against the flat netlist (45,136
 against 41,829), and the register block's exception from the inferred gates
